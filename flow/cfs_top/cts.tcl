@@ -52,6 +52,65 @@ foreach inst $tables {
   set tables_right [expr {max($tables_right, [microns [$box xMax]])}]
 }
 
+# Read-data registers of each table go to the rows nearest its pin edge outside the halo, each as near its data pin
+# as the rows allow, because the read path has no time for wire. Global placement pulls them towards the logic that
+# they feed, which for the pattern table is the far side of the macro.
+set halo [dbu $table_halo_pins]
+foreach table $tables {
+  set box [$table getBBox]
+  set registers {}
+  foreach term [$table getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    lassign [$term getAvgXY] found pin_x pin_y
+    foreach sink [[$term getNet] getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        lappend registers [list $pin_x [$sink getInst]]
+      }
+    }
+  }
+  set below [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    set extent [$row getBBox]
+    if {[$extent xMin] > [$box xMin] || [$extent xMax] < [$box xMax]} continue
+    if {$below && [$extent yMax] <= [$box yMin] - $halo} {
+      lappend rows [list [expr {[$box yMin] - [$extent yMax]}] $row]
+    } elseif {!$below && [$extent yMin] >= [$box yMax] + $halo} {
+      lappend rows [list [expr {[$extent yMin] - [$box yMax]}] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  if {![llength $registers] || ![llength $rows]} {
+    utl::error FLW 73 "[$table getName] has [llength $registers] read-data registers and [llength $rows] rows at its pins"
+  }
+
+  # In pin order they take the rows in turn, as many rows as their width over the pins' span needs
+  set registers [lsort -integer -index 0 $registers]
+  set widths 0
+  foreach entry $registers {
+    incr widths [[[lindex $entry 1] getMaster] getWidth]
+  }
+  set span [expr {max(1, [lindex $registers end 0] - [lindex $registers 0 0])}]
+  set count [expr {min([llength $rows], ($widths + $span - 1) / $span)}]
+  set cursors [lrepeat $count 0]
+  set index 0
+  foreach entry $registers {
+    lassign $entry pin_x inst
+    set row_index [expr {$index % $count}]
+    set row [lindex $rows $row_index 1]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max([lindex $cursors $row_index], $origin + (($pin_x - $width / 2 - $origin) / $site) * $site)}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    lset cursors $row_index [expr {$x + $width}]
+    incr index
+  }
+  utl::info FLW 49 "[$table getName]: [llength $registers] read-data registers moved to $count rows at its pins"
+}
+detailed_placement
+
 # Clock pins that the tree builder must not see. The SRAMs would get a macro tree of their own, whose latency the
 # read path cannot afford, and the slices would be balanced without their own insertion delay.
 set clock_port [$block findBTerm clk]
@@ -153,11 +212,28 @@ foreach term [$clock_net getITerms] {
     $term connect $register_root
   }
 }
+
+# The ring clock also enters in the south channel, and its registers sit at the channel's mouth. Its own trunk
+# buffers the way up, which the port's driver could not take at the clock slew limit.
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+set ring_box [[lindex [$ring_port getBPins] 0] getBBox]
+set ring_x [microns [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]]
+set ring_root [buffer_path $ring_net [list [list $ring_x $clock_pin_clearance] [list $ring_x $hub_y]] \
+  $clock_trunk_buffer clock_ring]
+foreach term [$ring_net getITerms] {
+  if {[$term isInputSignal] && ![string match clock_ring_* [[$term getInst] getName]]} {
+    $term disconnect
+    $term connect $ring_root
+  }
+}
 detailed_placement
 
-set_wire_rc -clock -layer Metal4
+# Clock wires at what the routed top's trunks extracted, vias included: 0.6 ohm and 0.12 fF a micron. Metal4's own
+# figures overestimated the long branches to the north slices by 0.13 ns against the short ones to the south.
+set_wire_rc -clock -resistance 6.0e-04 -capacitance 1.2e-04
 clock_tree_synthesis \
-  -clk_nets [list [$register_root getName] [[[$block findBTerm ring_clk] getNet] getName]] \
+  -clk_nets [list [$register_root getName] [$ring_root getName]] \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
@@ -208,6 +284,61 @@ proc term_location {term} {
   return [list $x $y]
 }
 
+# A register that the tree builder hung on a branch beside its leaf buffers gets a leaf buffer of their size, so that
+# it is as far down the tree as its neighbours and no trunk drives a clock pin. Buffers that drive nothing are the
+# tree builder's dummy loads.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers {}
+  set registers {}
+  foreach term [sinks $net] {
+    set output [[$term getInst] findITerm X]
+    if {[is_buffer [$term getInst]] && [$output getNet] ne "NULL"} {
+      lappend buffers [$term getInst]
+    } elseif {[is_register_clock $term]} {
+      lappend registers $term
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} continue
+  lassign [term_location [lindex $registers 0]] x y
+  set leaf_net [clock_buffer [[[lindex $buffers 0] getMaster] getName] $net [microns $x] [microns $y] clock_leaf]
+  foreach term $registers {
+    $term disconnect
+    $term connect $leaf_net
+  }
+  utl::info FLW 58 "[llength $registers] clock pins on [$net getName] moved to a leaf buffer of their own"
+}
+
+# The kit's fanout limit of 8 holds on clock nets too, and the tree builder gave the ring clock's root 16 loads. A
+# net over the limit hands its loads, in order across the die, to buffers of its driver's size.
+foreach net [$block getNets] {
+  set loads [sinks $net]
+  if {[$net getSigType] ne "CLOCK" || [llength $loads] <= $cts_cluster_size} continue
+  set master $clock_trunk_buffer
+  if {[driver $net] ne "" && [is_buffer [[driver $net] getInst]]} {
+    set master [[[[driver $net] getInst] getMaster] getName]
+  }
+  set groups [expr {([llength $loads] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set ordered {}
+  foreach term $loads {
+    lappend ordered [list {*}[term_location $term] $term]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set branch [clock_buffer $master $net [microns $x] [microns $y] clock_split]
+    foreach entry $group {
+      set term [lindex $entry 2]
+      $term disconnect
+      $term connect $branch
+    }
+  }
+  utl::info FLW 59 "[llength $loads] loads of [$net getName] split among $groups buffers"
+}
+
 # Registers that a macro's outputs reach through buffers alone
 proc read_registers {inst} {
   set nets {}
@@ -231,9 +362,22 @@ proc read_registers {inst} {
   return [lsort -unique $found]
 }
 
-# Leaves of the registers' tree with their sink counts
+# The clock port that a clock net is buffered from
+proc clock_root {net} {
+  while {![llength [$net getBTerms]]} {
+    set source [driver $net]
+    if {$source eq "" || [[$source getInst] findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Leaves of the core clock's tree with their sink counts. The ring clock's leaves are no place for a core register.
 set leaves {}
 foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [clock_root $net] ne [$clock_port getName]} continue
   set count 0
   set registers 0
   foreach term [sinks $net] {
@@ -242,7 +386,7 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$registers && [driver $net] ne "" && [$net getSigType] eq "CLOCK"} {
+  if {$registers && [driver $net] ne ""} {
     dict set leaves $net $count
   }
 }

@@ -42,17 +42,20 @@ set channel_layers {Metal2 Metal4}
 set channel_pitch 0.48
 set port_size {0.20 1.00}
 set clock_layer Metal4
-# The port buffers spread over this much of each channel's end. In 40 um the 77 emission-plan buffers filled two
-# thirds of the rows, and global routing sent nets around a slice to reach them.
+# The port buffers spread over this much of each channel's end. In 40 um the 77 emission-plan buffers would fill
+# two thirds of the rows there.
 set channel_pin_keep 120.0
 
 # Routing. The top is sparse except in the channels, where the port nets, their buffers and repeaters meet. With the
-# slice's reserves the north channel overflowed at its pins, and at these it routes clean.
+# slice's reserves the north channel overflowed at its pins. At these it routes without overflow, though global
+# routing still sends two or three of its nets round a slice.
 set signal_layers Metal2-Metal5
 set trunk_layers Metal4-Metal5
 set layer_adjustments {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
-set route_slew_margin 30
-set route_cap_margin 20
+# Repair margins on the global routes. At 30% and 20% the first routed top had ten pins over the slew limit and
+# three SRAM outputs over their capacitance limit.
+set route_slew_margin 50
+set route_cap_margin 30
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
@@ -98,7 +101,7 @@ set clock_balance_passes 8
 
 # Repair margins, at both corners
 set setup_margin 0.1
-set hold_margin 0.08
+set hold_margin 0.12
 
 # Scan chains: three on the core clock and one on the ring clock, by bit of scan_in and scan_out
 set scan_domains {clk {16 17 18} ring_clk {19}}

@@ -9,6 +9,9 @@ foreach input [list $database $parasitics] {
     utl::error FLW 80 "no file $input"
   }
 }
+namespace eval top {
+  source flow/cfs_top/settings.tcl
+}
 source flow/cfs_slice/settings.tcl
 
 set corners {
@@ -25,9 +28,12 @@ dict for {corner views} $corners {
 }
 read_db $database
 
-# The slice's own constraints, with the grade's derates, so that the figures compare with the top's
+# The slice's own constraints, with the grade's derates, so that the figures compare with the top's. The top drives
+# each clk pin from a trunk buffer beside it, whose sharper edge gave 0.2 ns less insertion at the slow corner than
+# the slice's own port driver.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+set_driving_cell -lib_cell $top::clock_trunk_buffer [get_ports clk]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 
