@@ -141,9 +141,10 @@ module cfs_correlator
 
   assign busy = (phase != '0);
 
-  // Samples come at least CORR_STRIDE cycles apart
+  // Samples come at least CORR_STRIDE cycles apart. Before the first reset the registers hold their power-on
+  // values, so the rule is judged only out of reset.
   always_ff @(posedge clk) begin
-    if (smp_valid) begin
+    if (rst_n && smp_valid) begin
       assert (!busy);
     end
   end
