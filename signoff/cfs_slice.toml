@@ -3,10 +3,14 @@ include = "signoff/cfs_slice.limits.toml"
 design = "designs/cfs_slice.json"
 patience = 4
 
+# Build folder, which a trial run can point elsewhere with -D slice_build=FOLDER
+[vars]
+slice_build = "build/cfs_slice"
+
 [files]
-synth = "build/cfs_slice/synth/1_2_yosys.v"
-odb = "build/cfs_slice/final/6_final.odb"
-gds = "build/cfs_slice/final/6_final.gds"
+synth = "$slice_build/synth/1_2_yosys.v"
+odb = "$slice_build/final/6_final.odb"
+gds = "$slice_build/final/6_final.gds"
 
 # Volume bank macros
 [[macro]]

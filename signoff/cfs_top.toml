@@ -3,10 +3,15 @@ include = "signoff/cfs_top.limits.toml"
 design = "designs/cfs_top.json"
 patience = 6
 
+# Build folders, which a trial run can point elsewhere with -D top_build=FOLDER
+[vars]
+top_build = "build/cfs_top"
+slice_build = "build/cfs_slice"
+
 [files]
-synth = "build/cfs_top/synth/1_2_yosys.v"
-odb = "build/cfs_top/final/6_final.odb"
-gds = "build/cfs_top/final/6_final.gds"
+synth = "$top_build/synth/1_2_yosys.v"
+odb = "$top_build/final/6_final.odb"
+gds = "$top_build/final/6_final.gds"
 
 # Table macros, and the volume banks inside each slice
 [[macro]]
@@ -21,9 +26,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # Hardened partition
 [[macro]]
 name = "cfs_slice"
-lef = "build/cfs_slice/views/cfs_slice.lef"
-gds = "build/cfs_slice/final/6_final.gds"
-lib = { slow = "build/cfs_slice/views/cfs_slice_slow.lib", typical = "build/cfs_slice/views/cfs_slice_typ.lib", fast = "build/cfs_slice/views/cfs_slice_fast.lib" }
+lef = "$slice_build/views/cfs_slice.lef"
+gds = "$slice_build/final/6_final.gds"
+lib = { slow = "$slice_build/views/cfs_slice_slow.lib", typical = "$slice_build/views/cfs_slice_typ.lib", fast = "$slice_build/views/cfs_slice_fast.lib" }
 
 # Timing modes
 [[mode]]
