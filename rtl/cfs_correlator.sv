@@ -15,6 +15,7 @@ module cfs_correlator
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,
   input  logic                 smp_valid,
   input  logic [VOX_W-1:0]     v_i,
   input  logic [VOX_W-1:0]     v_q,
@@ -142,9 +143,9 @@ module cfs_correlator
   assign busy = (phase != '0);
 
   // Samples come at least CORR_STRIDE cycles apart. Before the first reset the registers hold their power-on
-  // values, so the rule is judged only out of reset.
+  // values, and in test mode scan data, so the rule is judged only out of reset and test mode.
   always_ff @(posedge clk) begin
-    if (rst_n && smp_valid) begin
+    if (rst_n && !test_mode && smp_valid) begin
       assert (!busy);
     end
   end

@@ -176,6 +176,7 @@ module cfs_slice
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .smp_valid (smp_valid),
     .v_i       (smp_v_i),
     .v_q       (smp_v_q),
