@@ -73,3 +73,20 @@ xprop:
 
 checks: cfs_slice-clock-slew cfs_top-clock-slew cfs_slice-trunks cfs_top-trunks flat-clock-latency flat-timing \
   cfs_slice-scan-shift cfs_top-scan-shift xprop
+
+# Sign-off: both levels rebuilt to their final layouts, the signoff command on each, then our own checks on what
+# it wrote. Every part runs, and the target fails at the end if one of them failed.
+SIGNOFF_THREADS ?= 6
+.PHONY: signoff signoff-cfs_slice signoff-cfs_top
+signoff-cfs_slice: $(S)/final/6_final.odb
+	signoff run signoff/cfs_slice.toml --out build/signoff/cfs_slice -j $(SIGNOFF_THREADS)
+
+signoff-cfs_top: $(T)/final/6_final.odb
+	signoff run signoff/cfs_top.toml --out build/signoff/cfs_top -j $(SIGNOFF_THREADS)
+
+signoff:
+	status=0; \
+	for target in signoff-cfs_slice signoff-cfs_top checks; do \
+	  $(MAKE) -k $$target || status=1; \
+	done; \
+	exit $$status

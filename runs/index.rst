@@ -71,3 +71,12 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - see record
+   * - :doc:`07-top-signoff`
+     - top
+     - whole sign-off run
+     - -0.036
+     - -0.072
+     - +0.050
+     - 0
+     - 0
+     - 291,545
