@@ -87,7 +87,7 @@ $(S)/place/3_2_placed.odb: $(S)/place.key | $(S)/place/3_1_global.odb
 	$(call openroad_stage,cfs_slice,flow/detail_place.tcl,$(S)/place/3_1_global.odb)
 
 $(S)/cts.key: $(S)/place.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/cts.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/clock_nets.tcl flow/cts.tcl $(SLICE_SDC))
 
 $(S)/cts/4_1_cts.odb: $(S)/cts.key | $(S)/place/3_2_placed.odb
 	$(call openroad_stage,cfs_slice,flow/cts.tcl,$(S)/place/3_2_placed.odb)
@@ -96,20 +96,28 @@ $(S)/cts/4_1_cts.odb: $(S)/cts.key | $(S)/place/3_2_placed.odb
 ROUTE_CORES ?= 8
 
 $(S)/route.key: $(S)/cts.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/route.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/clock_nets.tcl flow/route.tcl $(SLICE_SDC))
 
 $(S)/route/5_2_route.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/route/5_2_route.odb: $(S)/route.key | $(S)/cts/4_1_cts.odb
 	$(call openroad_stage,cfs_slice,flow/route.tcl,$(S)/cts/4_1_cts.odb)
 
-$(S)/final.key: $(S)/route.key FORCE
+# ECO on the routed slice against extracted parasitics, with its own detailed route
+$(S)/eco.key: $(S)/route.key FORCE
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+
+$(S)/eco/5_3_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
+$(S)/eco/5_3_eco.odb: $(S)/eco.key | $(S)/route/5_2_route.odb
+	$(call openroad_stage,cfs_slice,flow/eco.tcl,$(S)/route/5_2_route.odb)
+
+$(S)/final.key: $(S)/eco.key FORCE
 	$(call key,$< $(SLICE_FLOW) flow/finish.tcl $(SLICE_SDC))
 
-$(S)/final/6_final.odb: $(S)/final.key | $(S)/route/5_2_route.odb
-	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/route/5_2_route.odb)
+$(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_3_eco.odb
+	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_3_eco.odb)
 
 .PHONY: cfs_slice-synth cfs_slice-floorplan cfs_slice-scan cfs_slice-grid cfs_slice-global cfs_slice-place
-.PHONY: cfs_slice-cts cfs_slice-route cfs_slice-final
+.PHONY: cfs_slice-cts cfs_slice-route cfs_slice-eco cfs_slice-final
 cfs_slice-synth: $(S)/synth/1_2_yosys.v
 cfs_slice-floorplan: $(S)/floorplan/2_1_floorplan.odb
 cfs_slice-scan: $(S)/scan/2_2_scan.odb
@@ -118,6 +126,7 @@ cfs_slice-global: $(S)/place/3_1_global.odb
 cfs_slice-place: $(S)/place/3_2_placed.odb
 cfs_slice-cts: $(S)/cts/4_1_cts.odb
 cfs_slice-route: $(S)/route/5_2_route.odb
+cfs_slice-eco: $(S)/eco/5_3_eco.odb
 cfs_slice-final: $(S)/final/6_final.odb
 
 # Checks of the placed slice
@@ -135,13 +144,13 @@ cfs_slice-timing: $(S)/place/3_2_placed.odb
 cfs_slice-early: $(S)/place/3_2_placed.odb
 	signoff run signoff/cfs_slice.toml --early $< --out build/signoff/cfs_slice.early
 
-# Continuous integration, near 20 minutes on 12 threads: the bench and mutants at both levels, the slice through
-# placement with its floorplan and flow checks, and the signoff command's early run on each level. CI places no
-# top, so the top's early run takes its synthesized netlist, on views of the placed slice.
+# Continuous integration, near 20 minutes on 12 threads: the bench, coverage and mutants at both levels, the slice
+# through placement with its floorplan and flow checks, and the signoff command's early run on each level. CI places
+# no top, so the top's early run takes its synthesized netlist, on views of the placed slice.
 CI_THREADS ?= 3
 .PHONY: ci ci-function-cfs_slice ci-function-cfs_top ci-flow ci-early-cfs_top
 ci-function-cfs_slice ci-function-cfs_top:
-	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,mutants --out build/signoff/$@ -j $(CI_THREADS)
+	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out build/signoff/$@ -j $(CI_THREADS)
 
 ci-flow: cfs_slice-check
 

@@ -238,157 +238,495 @@ dict for {name pins} $sram_clocks {
     [llength [sinks $leaf]] [expr {$nearest / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Leaves: the tree builder hangs some registers on upper nets, placed one leaf buffer across a macro from its
-# registers (a 1 mm route around it) and gave one net 16 sinks. That breaks the clock pin slew at the typical
-# corner or the fanout limit. Such registers, and every sink of a net over the limit, are regrouped, eight at most,
-# under new buffers beside them. SRAM clock pins stay where they are.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+
+# Clock nets by kind, and the cells that the stages below add to them
+source flow/clock_nets.tcl
+set dbu [$block getDbUnitsPerMicron]
 set slow [sta::find_scene slow]
-set leaf_count 0
-set leaf_reach [expr {round($cts_leaf_reach * [$block getDbUnitsPerMicron])}]
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
-  }
+
+proc term_pin {term} {
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
 }
-foreach net $clock_nets {
-  set sinks [sinks $net]
-  set driver ""
+
+proc driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      set driver $term
+      return $term
     }
   }
-  if {$driver eq ""} continue
-  set tree_buffers 0
-  foreach term $sinks {
-    set inst [$term getInst]
-    if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-      incr tree_buffers
+  return ""
+}
+
+proc driver_location {net} {
+  set driver [driver $net]
+  if {$driver ne ""} {
+    return [term_location $driver]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [term_location $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc slow_slew {term} {
+  global slow
+  set vertex [lindex [[term_pin $term] vertices] 0]
+  return [expr {1e-9 * max([$vertex slew_scenes_string rise [list $slow] max 0 6],
+                           [$vertex slew_scenes_string fall [list $slow] max 0 6])}]
+}
+
+# Loads of a net that count for its kind, as repeaters (partition pins included) and sinks
+proc loads {net} {
+  set found {repeater {} sink {}}
+  foreach term [sinks $net] {
+    set role [clock_pin_role [term_pin $term]]
+    if {$role eq "partition"} {
+      set role repeater
+    }
+    if {$role ne ""} {
+      dict lappend found $role $term
     }
   }
-  set moving {}
-  foreach term $sinks {
-    set inst [$term getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[llength $sinks] > $cts_cluster_size} {
-      lappend moving $term
-      continue
-    }
-    if {![is_register_clock $term]} continue
-    set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
-    set vertex [lindex [$pin vertices] 0]
-    set slew [tcl::mathfunc::max [$vertex slew_scenes_string rise [list $slow] max 0 6] \
-      [$vertex slew_scenes_string fall [list $slow] max 0 6]]
-    set reach [distance [term_location $term] [term_location $driver]]
-    if {$tree_buffers || $slew * 1e-9 > $cts_leaf_slew || $reach > $leaf_reach} {
-      lappend moving $term
-    }
-  }
-  while {[llength $moving]} {
-    set seed [term_location [lindex $moving 0]]
-    set ranked {}
-    foreach term $moving {
-      lappend ranked [list [distance [term_location $term] $seed] $term]
-    }
+  return $found
+}
+
+# A new buffer at a place, driven from a net, with a net of its own
+set clock_cells 0
+proc clock_buffer {master input location prefix} {
+  global block clock_cells
+  incr clock_cells
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$clock_cells]
+  set net [odb::dbNet_create $block ${prefix}_net_$clock_cells]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Terms in groups of a cluster's size at most, each within a cluster's diameter of its seed. The term farthest from
+# the others seeds each group, so that stragglers do not pull a group apart.
+proc groups {terms} {
+  global cts_cluster_size cts_cluster_diameter dbu
+  set reach [expr {round($cts_cluster_diameter * $dbu)}]
+  set found {}
+  while {[llength $terms]} {
+    set middle [centre $terms]
+    set seed [lindex [lsort -integer -decreasing -index 0 \
+      [lmap term $terms {list [distance [term_location $term] $middle] $term}]] 0 1]
     set group {}
-    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$cts_cluster_size - 1}]] {
+    foreach entry [lsort -integer -index 0 [lmap term $terms {list [distance [term_location $term] \
+        [term_location $seed]] $term}]] {
+      if {[llength $group] == $cts_cluster_size || [lindex $entry 0] > $reach} break
       lappend group [lindex $entry 1]
     }
+    lappend found $group
     set rest {}
-    foreach term $moving {
+    foreach term $terms {
       if {$term ni $group} {
         lappend rest $term
       }
     }
-    set moving $rest
-    set xs {}
-    set ys {}
-    foreach term $group {
-      lassign [term_location $term] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_[incr leaf_count]]
-    set leaf [odb::dbNet_create $block clock_leaf_net_$leaf_count]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
+    set terms $rest
+  }
+  return $found
+}
+
+# Each group of terms moves from its net to a new buffer at the group's centre
+proc hand_on {net groups master prefix} {
+  foreach group $groups {
+    set output [clock_buffer $master $net [centre $group] $prefix]
     foreach term $group {
       $term disconnect
-      $term connect $leaf
+      $term connect $output
     }
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
   }
+  return [llength $groups]
+}
+
+# Leaves. The tree builder hangs some registers on upper nets beside their leaf buffers. Such a net hands its sinks
+# on to new leaf buffers beside them, in groups of a cluster at most, and is left a trunk. The tree builder also
+# spreads some gated leaves over 400 um, and puts some leaf buffers across a macro from a register (a 1 mm route
+# around it). A leaf with a sink too far from its driver or over the leaf slew is split into such groups in its
+# buffer's place, so that its sinks stay as deep in the tree as their neighbours. The old buffer goes, with the tree
+# builder's dummy loads on its net. A net over the fanout limit hands on its repeaters too.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaf_reach [expr {round($cts_leaf_reach * $dbu)}]
+set leaf_count 0
+set leaf_nets 0
+dict for {net kind} [clock_nets] {
+  set loads [loads $net]
+  set repeaters [dict get $loads repeater]
+  set sinks [dict get $loads sink]
+  set mixed [expr {[llength $repeaters] && [llength $sinks]}]
+  set stretched [expr {[llength $sinks] > $cts_cluster_size}]
+  set from [driver_location $net]
+  foreach term $sinks {
+    if {[distance [term_location $term] $from] > $leaf_reach || [slow_slew $term] > $cts_leaf_slew} {
+      set stretched 1
+    }
+  }
+  if {!$mixed && !$stretched} {
+    if {[llength $repeaters] > $cts_cluster_size} {
+      hand_on $net [groups $repeaters] $cts_root_buffer clock_split
+    }
+    continue
+  }
+  set sink_groups [groups $sinks]
+  incr leaf_nets
+
+  set driver [driver $net]
+  if {!$mixed && $driver ne "" && [is_buffer [$driver getInst]]} {
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    set dummies {}
+    set idle 1
+    foreach term [sinks $net] {
+      if {$term in $sinks} continue
+      lappend dummies [$term getInst]
+      foreach other [[$term getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set idle 0
+        }
+      }
+    }
+    if {$idle && [llength [sinks $upper]] - 1 + [llength $sink_groups] <= $cts_cluster_size} {
+      incr leaf_count [hand_on $upper $sink_groups [[$buffer getMaster] getName] clock_leaf]
+      foreach inst [concat $dummies [list $buffer]] {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $net
+      continue
+    }
+  }
+  if {[llength $repeaters] + [llength $sink_groups] > $cts_cluster_size} {
+    hand_on $net [groups $repeaters] $cts_root_buffer clock_split
+  }
+  incr leaf_count [hand_on $net $sink_groups $cts_leaf_buffer clock_leaf]
 }
 detailed_placement
 global_connect
-utl::info FLW 58 "$leaf_count leaf buffers added for long or crowded leaves"
+utl::info FLW 58 "$leaf_count leaf buffers take the sinks of $leaf_nets nets"
 
-# Gated branches: the tree builder balances them against the free one coarsely, and left the largest gated
-# groups up to 0.25 ns early. Each gate whose registers are early on average gets buffers ahead of its clock pin
-# until it is within half a buffer of the free registers' mean, at the slow corner.
-proc clock_branch {term} {
-  set net [$term getNet]
-  while {1} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
+# Macro crossings. The macros block Metal4, so no trunk runs upright over them, while the estimates take the
+# straight way across (a routed trunk went 1.2 mm round a bank to eight buffers at 0.35 ns). Where every load of a
+# tree buffer lies beyond a macro, whichever way the route turns, the buffer moves to the macro's nearer end on
+# their side, and its input wire goes round instead. Where only some do, those move to a new buffer placed there.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc upright_block {x y1 y2} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+proc blocking_macro {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set box [upright_block $x1 $y1 $y2]
+  if {$box eq "" || [upright_block $x2 $y1 $y2] eq ""} {
+    return ""
+  }
+  return $box
+}
+
+set crossings 0
+set moved 0
+dict for {net kind} [clock_nets] {
+  if {$kind ne "trunk"} continue
+  set from [driver_location $net]
+  set repeaters [dict get [loads $net] repeater]
+  set beyond {}
+  foreach term $repeaters {
+    set box [blocking_macro $from [term_location $term]]
+    if {$box ne ""} {
+      set side [expr {[lindex [term_location $term] 1] > [lindex $from 1] ? [$box yMax] : [$box yMin]}]
+      dict lappend beyond [list $box $side] $term
+    }
+  }
+  dict for {key terms} $beyond {
+    lassign $key box y
+    lassign [centre $terms] x
+    set end [lindex [lsort -integer -index 1 [lmap end [list [$box xMin] [$box xMax]] {
+      list $end [expr {abs([lindex $from 0] - $end) + abs($end - $x)}]}]] 0 0]
+    set driver [driver $net]
+    if {[llength $terms] == [llength $repeaters] && $driver ne "" && [is_buffer [$driver getInst]]} {
+      [$driver getInst] setLocation $end $y
+      incr moved
+      continue
+    }
+    set output [clock_buffer $cts_root_buffer $net [list $end $y] clock_cross]
+    foreach term $terms {
+      $term disconnect
+      $term connect $output
+    }
+    incr crossings
+  }
+}
+detailed_placement
+utl::info FLW 67 "$moved tree buffers moved and $crossings added for trunk loads beyond a macro"
+
+# Slew on the stage's estimates at the slow corner: every pin of the tree within the tree limit, every sink within
+# the leaf limit. A driver short of it takes the next buffer size up, and a port or a clock gate a buffer of the
+# largest size beside it. A buffer of the largest size hands a leaf's sinks on to new leaf buffers, and on a trunk
+# moves the farther half of its loads to a new buffer halfway to them.
+set sizes [list $cts_delay_buffer {*}$cts_buffers]
+proc repair_clock_slew {} {
+  global sizes cts_tree_slew cts_leaf_slew cts_leaf_buffer cts_root_buffer
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set repaired 0
+  dict for {net kind} [clock_nets] {
+    set loads [loads $net]
+    set over 0
+    foreach {role limit} [list repeater $cts_tree_slew sink $cts_leaf_slew] {
+      foreach term [dict get $loads $role] {
+        if {[slow_slew $term] > $limit} {
+          set over 1
+        }
       }
     }
-    if {$driver eq ""} {
-      return ""
+    if {!$over} continue
+    incr repaired
+
+    set driver [driver $net]
+    set size [expr {$driver eq "" ? -1 : [lsearch $sizes [[[$driver getInst] getMaster] getName]]}]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      continue
     }
-    if {![is_buffer $driver]} {
-      return $driver
+    if {$size < 0} {
+      set output [clock_buffer $cts_root_buffer $net [driver_location $net] clock_repeat]
+      foreach term [concat {*}[dict values $loads]] {
+        $term disconnect
+        $term connect $output
+      }
+      continue
     }
-    set net [[$driver findITerm A] getNet]
+    if {[llength [dict get $loads sink]]} {
+      hand_on $net [groups [dict get $loads sink]] $cts_leaf_buffer clock_leaf
+      continue
+    }
+    set from [driver_location $net]
+    set ranked [lsort -integer -index 0 [lmap term [dict get $loads repeater] {
+      list [distance [term_location $term] $from] $term}]]
+    set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+    lassign [centre $far] x y
+    set output [clock_buffer $cts_root_buffer $net [list [expr {([lindex $from 0] + $x) / 2}] \
+      [expr {([lindex $from 1] + $y) / 2}]] clock_repeat]
+    foreach term $far {
+      $term disconnect
+      $term connect $output
+    }
   }
-}
-proc branch_means {} {
-  set sums {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      set branch [clock_branch [sta::sta_to_db_pin $pin]]
-      dict lappend sums $branch [dict get $corners slow]
-    }
-  }
-  return [dict map {branch times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  detailed_placement
+  return $repaired
 }
 
+proc worst_clock_slews {} {
+  set worst {repeater 0.0 sink 0.0}
+  dict for {net kind} [clock_nets] {
+    dict for {role terms} [loads $net] {
+      foreach term $terms {
+        dict set worst $role [expr {max([dict get $worst $role], [slow_slew $term])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_slew_passes {} {
+  global cts_slew_passes
+  for {set pass 0} {$pass < $cts_slew_passes} {incr pass} {
+    set repaired [repair_clock_slew]
+    utl::info FLW 59 "clock slew pass $pass: $repaired nets repaired"
+    if {!$repaired} {
+      return
+    }
+  }
+  utl::warn FLW 64 "clock slew still over its limits after $cts_slew_passes passes"
+}
+clock_slew_passes
+global_connect
+
+# Branches: the registers behind each clock gate, and the free ones. The tree builder balances them coarsely. It
+# left the largest gated branches up to 0.25 ns early, and once the port's wire is buffered the free branch is the
+# early one. Each branch whose registers are early on average gets a buffer at its root, a pass at a time, until it
+# is within half a buffer of the latest branch at the slow corner, a buffer being what the branch's last one gave.
+# A gate's buffers go behind its output, which leaves its clock pin on its leaf, and the free branch's ahead of its
+# root buffer, which keeps driving the branch.
+proc clock_input {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return $term
+    }
+  }
+  return ""
+}
+proc clock_branch {term} {
+  set net [$term getNet]
+  while {[set source [driver $net]] ne ""} {
+    if {![is_buffer [$source getInst]]} {
+      return [$source getInst]
+    }
+    set net [[clock_input [$source getInst]] getNet]
+  }
+  return ""
+}
+proc clock_path {net} {
+  set path [list $net]
+  while {[set source [driver $net]] ne "" && [set input [clock_input [$source getInst]]] ne ""} {
+    set net [$input getNet]
+    lappend path $net
+  }
+  return $path
+}
+proc branch_pins {} {
+  set pins {}
+  dict for {clock latencies} [::clock_arrival::latencies] {
+    dict for {pin corners} $latencies {
+      set term [sta::sta_to_db_pin $pin]
+      dict lappend pins [clock_branch $term] [list $term [dict get $corners slow]]
+    }
+  }
+  return $pins
+}
+
+# The free branch's root: the lowest net above every free register and above no gate
+proc free_root {pins} {
+  if {![dict exists $pins ""]} {
+    return ""
+  }
+  set free [lmap entry [dict get $pins ""] {lindex $entry 0}]
+  set path [clock_path [[lindex $free 0] getNet]]
+  set top 0
+  foreach term $free {
+    set net [$term getNet]
+    while {[set index [lsearch -exact $path $net]] < 0} {
+      set net [[clock_input [[driver $net] getInst]] getNet]
+    }
+    set top [expr {max($top, $index)}]
+  }
+  set root [lindex $path $top]
+  dict for {gate entries} $pins {
+    if {$gate ne "" && $root in [clock_path [[clock_input $gate] getNet]]} {
+      return ""
+    }
+  }
+  return [expr {[driver $root] eq "" ? "" : $root}]
+}
+
+# A delay buffer on a pin of a clock cell, the cell's clock input or its output, beside it
 set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
 set delays 0
+proc delay_pin {term} {
+  global block delay_master delays
+  set buffer [odb::dbInst_create $block $delay_master clock_delay_[incr delays]]
+  set net [odb::dbNet_create $block clock_delay_net_$delays]
+  $net setSigType CLOCK
+  set other [$term getNet]
+  $term disconnect
+  $term connect $net
+  if {[$term isOutputSignal]} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $other
+  } else {
+    [$buffer findITerm A] connect $other
+    [$buffer findITerm X] connect $net
+  }
+  $buffer setLocation {*}[[$term getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# A branch can be delayed at its root when it and every branch below it are early. Of those, the highest take the
+# buffers.
+proc delayable {branch due} {
+  global parents
+  if {![dict exists $due $branch]} {
+    return 0
+  }
+  if {$branch eq ""} {
+    return [expr {$::root ne ""}]
+  }
+  dict for {child parent} $parents {
+    if {$parent eq $branch && ![delayable $child $due]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set_propagated_clock [all_clocks]
+set pins [branch_pins]
+set root [free_root $pins]
+set parents {}
+dict for {branch entries} $pins {
+  if {$branch ne ""} {
+    dict set parents $branch [clock_branch [clock_input $branch]]
+  }
+}
 for {set pass 0} {$pass < $cts_balance_passes} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
-  set means [branch_means]
-  set target [dict get $means ""]
-  set added 0
-  dict for {gate mean} $means {
-    if {$gate eq "" || $target - $mean < $cts_balance_step / 2} continue
-    set clock_pin [$gate findITerm CLK]
-    set buffer [odb::dbInst_create $block $delay_master clock_delay_[incr delays]]
-    set net [odb::dbNet_create $block clock_delay_net_$delays]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    [$buffer findITerm X] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    incr added
+  set means [dict map {branch entries} [branch_pins] {
+    expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}
+  }]
+  if {!$pass} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set steps {}
+  } else {
+    foreach branch $added {
+      dict set steps $branch [expr {[dict get $means $branch] - [dict get $previous $branch]}]
+    }
   }
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
-  utl::info FLW 57 [format "pass %d: target %.3f ns, earliest branch %.3f ns, %d buffers" $pass \
-    [expr {$target * 1e9}] [expr {$earliest * 1e9}] $added]
-  if {!$added} break
+  set due [dict filter $means script {branch mean} {
+    expr {$target - $mean >= ([dict exists $steps $branch] ? [dict get $steps $branch] : $cts_balance_step) / 2}
+  }]
+  set previous $means
+  set added {}
+  dict for {branch mean} $due {
+    if {![delayable $branch $due]} continue
+    set above [expr {$branch eq "" ? "" : [dict get $parents $branch]}]
+    while {$above ne "" && ![delayable $above $due]} {
+      set above [dict get $parents $above]
+    }
+    if {$above ne ""} continue
+    if {$branch eq ""} {
+      delay_pin [clock_input [[driver $root] getInst]]
+    } else {
+      foreach term [$branch getITerms] {
+        if {[$term isOutputSignal]} {
+          delay_pin $term
+        }
+      }
+    }
+    lappend added $branch
+  }
+  utl::info FLW 57 [format "pass %d: target %.3f ns, branches from %.3f to %.3f ns, %d buffers" $pass \
+    [expr {$target * 1e9}] [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}] [llength $added]]
+  if {![llength $added]} break
 }
-utl::info FLW 56 "$delays buffers delay the early gated branches"
+utl::info FLW 56 "$delays buffers delay the early branches"
 check_placement
 global_connect
 
@@ -412,7 +750,34 @@ detailed_placement
 check_placement
 global_connect
 
+# The repairs' legalization moves sinks too, so the slews are repaired once more
+clock_slew_passes
+check_placement
+global_connect
+
+# The tree leaves no net that drives both sinks and repeaters, and its cells stay where they are from here on. The
+# antenna repair's legalization moved two trunk buffers by a row, and the global router then took their nets down
+# to Metal3.
 estimate_parasitics -placement
+sta::worst_slack_cmd max
+set tree_cells {}
+dict for {net kind} [clock_nets] {
+  if {$kind eq "mixed"} {
+    utl::error FLW 65 "[$net getName] drives both sinks and repeaters"
+  }
+  if {$kind eq "trunk"} {
+    foreach term [$net getITerms] {
+      dict set tree_cells [$term getInst] 1
+    }
+  }
+}
+foreach inst [dict keys $tree_cells] {
+  $inst setPlacementStatus FIRM
+}
+set worst [worst_clock_slews]
+utl::info FLW 66 [format "%d trunk cells held, worst slow clock slew %.3f ns at tree pins and %.3f ns at sinks" \
+  [dict size $tree_cells] [expr {[dict get $worst repeater] * 1e9}] [expr {[dict get $worst sink] * 1e9}]]
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -14,51 +14,24 @@ set block [ord::get_db_block]
 set reports build/$level/reports
 file mkdir $reports
 
-# Clock tree nets, from the clock port down through buffers and gates to the register clock pins
-set register_clocks {}
-foreach pin [all_registers -clock_pins] {
-  set term [sta::sta_to_db_pin $pin]
-  dict set register_clocks [[[$term getInst] getMaster] getName]/[[$term getMTerm] getName] 1
-}
-set tree {}
-set nets {}
-foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
-  }
-}
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[dict exists $tree $net]} continue
-  set leaf 0
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {[dict exists $register_clocks [[$inst getMaster] getName]/[[$term getMTerm] getName]]} {
-      set leaf 1
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  dict set tree $net $leaf
-}
-
-# Trunks are every clock net above the leaves. They are routed on Metal4 and Metal5 alone, at twice the width and
-# spacing. The router keeps the clock layers for clock nets that clock no register, which are exactly these.
+# Clock nets by kind, as the tree stage left them. Trunks are routed on Metal4 and Metal5 alone, at twice the width
+# and spacing. The global router keeps the clock layers for clock nets that clock no register, which every trunk is.
+source flow/clock_nets.tcl
+sta::worst_slack_cmd max
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set trunks {}
-dict for {net leaf} $tree {
+set clock_nets [clock_nets]
+set trunks 0
+dict for {net kind} $clock_nets {
   $net setSigType CLOCK
-  if {!$leaf} {
+  if {$kind eq "mixed"} {
+    utl::error FLW 63 "[$net getName] drives both sinks and repeaters, so it is neither a leaf nor a trunk"
+  }
+  if {$kind eq "trunk"} {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend trunks $net
+    incr trunks
   }
 }
-utl::info FLW 60 "[dict size $tree] clock nets, [llength $trunks] of them trunks"
+utl::info FLW 60 "[dict size $clock_nets] clock nets, $trunks of them trunks"
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # Global route. Crowding Metal2 slows the detailed router most, so it keeps the most room in reserve.

@@ -27,53 +27,19 @@ set_propagated_clock [all_clocks]
 # The timer marks the pins that carry a clock only once timing is updated
 sta::worst_slack_cmd max
 
-# A trunk drives a cell that passes the clock on (a buffer, an inverter or a clock gate) or a partition's clock pin.
-# A leaf net drives only the clock pins of registers and macros. A cell that drives nothing is a dummy load of the
-# tree builder and makes no net a trunk.
+# Trunks by the flow's own definition. A mixed net, which drives both sinks and repeaters, fails with them.
+source flow/clock_nets.tcl
 set trunks {}
-set leaves 0
 set mixed {}
-set visited {}
-set queue {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend queue [[$source term] net]
-  }
-}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set name [get_full_name $net]
-  if {[dict exists $visited $name]} continue
-  dict set visited $name 1
-  set trunk 0
-  set sinks 0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] ne "input"} continue
-    set cell [get_cells -of_objects $pin]
-    if {[info exists partition] && [get_property $cell ref_name] eq $partition} {
-      set trunk 1
-    }
-    set passes 0
-    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      set next [get_nets -quiet -of_objects $output]
-      if {$next ni {"" NULL} && [llength [get_property $output clocks]]} {
-        set passes 1
-        lappend queue $next
-      }
-    }
-    if {$passes} {
-      set trunk 1
-    } elseif {[get_property $pin is_register_clock] || [get_property $cell ref_name] in $macros} {
-      incr sinks
-    }
-  }
-  if {$trunk} {
-    dict set trunks $name [sta::sta_to_db_net $net]
-    if {$sinks} {
-      dict set mixed $name 1
-    }
-  } else {
+set leaves 0
+dict for {net kind} [clock_nets] {
+  if {$kind eq "leaf"} {
     incr leaves
+    continue
+  }
+  dict set trunks [$net getName] $net
+  if {$kind eq "mixed"} {
+    dict set mixed [$net getName] 1
   }
 }
 if {![dict size $trunks]} {
@@ -99,13 +65,57 @@ proc trunk_rule {rule} {
   return 1
 }
 
-# Routed length of a net by layer, in database units, and the length on Metal4 and Metal5 drawn without the rule
-proc routed_length {wire} {
+# Pin access. The router reaches a Metal1 pin from the trunk layers through Metal2 and Metal3, so a segment on
+# those layers counts apart as a stub where it lies wholly within the footprints of the cells on the net, each grown
+# by this much on every side. A macro's or partition's footprint is its pin's shape, and a port's is its pin. Every
+# other segment below Metal4 fails.
+set stub_reach 1.0
+proc footprints {net} {
+  global stub_reach dbu
+  set grow [expr {round($stub_reach * $dbu)}]
+  set boxes {}
+  foreach term [$net getITerms] {
+    lappend boxes [expr {[[[$term getInst] getMaster] isBlock] ? [$term getBBox] : [[$term getInst] getBBox]}]
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      lappend boxes [$pin getBBox]
+    }
+  }
+  return [lmap box $boxes {list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]}]
+}
+
+# Whether the footprints cover a horizontal or vertical segment from one end to the other
+proc covered {boxes x1 y1 x2 y2} {
+  set spans {}
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$y1 == $y2 && $y1 >= $bottom && $y1 <= $top} {
+      lappend spans [list $left $right]
+    } elseif {$x1 == $x2 && $x1 >= $left && $x1 <= $right} {
+      lappend spans [list $bottom $top]
+    }
+  }
+  lassign [expr {$y1 == $y2 ? [list $x1 $x2] : [list $y1 $y2]}] from to
+  set reached [expr {min($from, $to)}]
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[lindex $span 0] > $reached} break
+    set reached [expr {max($reached, [lindex $span 1])}]
+  }
+  return [expr {$reached >= max($from, $to)}]
+}
+
+# Routed length of a net by layer, in database units, with the stubs below Metal4 and the length on Metal4 and
+# Metal5 drawn without the rule
+proc routed_length {net} {
   global trunk_layers
+  set boxes [footprints $net]
   set lengths {}
+  set stubs 0
   set narrow 0
   set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
+  $decoder begin [$net getWire]
   set previous ""
   set ruled 0
   while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
@@ -123,38 +133,44 @@ proc routed_length {wire} {
       lassign [$decoder getPoint] x y
       set layer [[$decoder getLayer] getName]
       if {$previous ne "" && [lindex $previous 2] eq $layer} {
-        set length [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        lassign $previous x0 y0
+        set length [expr {abs($x - $x0) + abs($y - $y0)}]
         dict incr lengths $layer $length
-        if {$layer in $trunk_layers && !$ruled} {
-          incr narrow $length
+        if {$layer in $trunk_layers} {
+          if {!$ruled} {
+            incr narrow $length
+          }
+        } elseif {[covered $boxes $x0 $y0 $x $y]} {
+          incr stubs $length
         }
       }
       set previous [list $x $y $layer]
     }
   }
-  return [list $lengths $narrow]
+  return [list $lengths $stubs $narrow]
 }
 
 # Per trunk and in total
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set report [open $work/clock_trunks.rpt w]
-set header [format "%-50s %-6s %10s %10s %8s %4s %10s %10s" net kind "length um" "M4+M5 um" share rule "lower um" \
-  "narrow um"]
+set header [format "%-50s %-6s %10s %10s %8s %4s %9s %9s %9s" net kind "length um" "M4+M5 um" share rule "stub um" \
+  "lower um" "narrow um"]
 puts $header
 puts $report $header
 set total 0
 set total_upper 0
+set total_stubs 0
 set failing {}
 dict for {name net} $trunks {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  set kind [expr {[dict exists $mixed $name] ? "mixed" : "trunk"}]
+  if {[$net getWire] eq "NULL"} {
     lappend failing "$name (not routed)"
-    set line [format "%-50s %-6s %10s" $name [expr {[dict exists $mixed $name] ? "mixed" : "trunk"}] "not routed"]
+    set line [format "%-50s %-6s %10s" $name $kind "not routed"]
     puts $line
     puts $report $line
     continue
   }
-  lassign [routed_length $wire] lengths narrow
+  lassign [routed_length $net] lengths stubs narrow
   set length 0
   set upper 0
   dict for {layer value} $lengths {
@@ -163,34 +179,36 @@ dict for {name net} $trunks {
       incr upper $value
     }
   }
+  set lower [expr {$length - $upper - $stubs}]
   set ruled [trunk_rule [$net getNonDefaultRule]]
-  set share [expr {$length ? 100.0 * $upper / $length : 0.0}]
+  set share [expr {$length > $stubs ? 100.0 * $upper / ($length - $stubs) : 0.0}]
   incr total $length
   incr total_upper $upper
-  set kind [expr {[dict exists $mixed $name] ? "mixed" : "trunk"}]
-  set line [format "%-50s %-6s %10.1f %10.1f %7.2f%% %4s %10.1f %10.1f" $name $kind [expr {double($length) / $dbu}] \
-    [expr {double($upper) / $dbu}] $share [expr {$ruled ? "yes" : "no"}] [expr {double($length - $upper) / $dbu}] \
-    [expr {double($narrow) / $dbu}]]
+  incr total_stubs $stubs
+  set line [format "%-50s %-6s %10.1f %10.1f %7.2f%% %4s %9.1f %9.1f %9.1f" $name $kind \
+    [expr {double($length) / $dbu}] [expr {double($upper) / $dbu}] $share [expr {$ruled ? "yes" : "no"}] \
+    [expr {double($stubs) / $dbu}] [expr {double($lower) / $dbu}] [expr {double($narrow) / $dbu}]]
   puts $line
   puts $report $line
   foreach {layer value} [lsort -stride 2 -index 0 $lengths] {
     puts $report [format "    %-10s %10.1f" $layer [expr {double($value) / $dbu}]]
   }
-  if {$length == 0 || $upper < $length || !$ruled || $narrow > 0} {
+  if {$kind eq "mixed" || $length == 0 || $lower > 0 || !$ruled || $narrow > 0} {
     lappend failing $name
   }
 }
 close $report
 
-set share [expr {$total ? 100.0 * $total_upper / $total : 0.0}]
-puts [format "trunks, %s: %d nets, %.1f um, %.2f%% on Metal4 and Metal5, %d compliant, %d leaf nets not counted" \
-  $level [dict size $trunks] [expr {double($total) / $dbu}] $share [expr {[dict size $trunks] - [llength $failing]}] \
-  $leaves]
+set share [expr {$total > $total_stubs ? 100.0 * $total_upper / ($total - $total_stubs) : 0.0}]
+puts [format "trunks, %s: %d nets, %.1f um, %.1f um of it stubs within %.1f um of the cells on the net, %.2f%% of the\
+  rest on Metal4 and Metal5, %d compliant, %d leaf nets not counted" $level [dict size $trunks] \
+  [expr {double($total) / $dbu}] [expr {double($total_stubs) / $dbu}] $stub_reach $share \
+  [expr {[dict size $trunks] - [llength $failing]}] $leaves]
 if {[dict size $mixed]} {
-  puts "  [dict size $mixed] of them (kind mixed) also drive register or macro clock pins directly"
+  puts "  [dict size $mixed] of them (kind mixed) also drive sinks directly"
 }
 if {[llength $failing]} {
   utl::error CHK 22 "[llength $failing] of [dict size $trunks] trunks are not wholly on Metal4 and Metal5 under the\
-    double-width, double-spacing rule: [lrange $failing 0 4]"
+    double-width, double-spacing rule, stubs apart, or drive sinks: [lrange $failing 0 4]"
 }
 puts "trunks, $level: PASS"

@@ -62,8 +62,13 @@ set cts_gate_cluster_size 4
 set cts_gate_cluster_diameter 200
 set cts_buffer_distance 300
 set cts_leaf_buffer sg13g2_buf_8
-set cts_leaf_slew 0.13e-9
 set cts_leaf_reach 120.0
+
+# Clock slew at the slow corner on the tree stage's estimates, within 0.3 ns with a margin. Sinks are held to the
+# typical corner's 0.15 ns there, since a long leaf wire keeps three quarters of its slow slew at the typical corner.
+set cts_tree_slew 0.27e-9
+set cts_leaf_slew 0.13e-9
+set cts_slew_passes 6
 set cts_delay_buffer sg13g2_buf_2
 set cts_balance_step 0.06e-9
 set cts_balance_passes 10
@@ -76,3 +81,13 @@ set scan_band 30.0
 
 # Modes, for the checks
 set mode_sdcs {func constraints/cfs_slice_func.sdc shift constraints/cfs_slice_shift.sdc}
+
+# ECO on the routed slice, against parasitics extracted with the kit's rules at the three corners, which read
+# within a few ps of sign-off, so the margins stay small. Hold endpoints that repair_timing gives up on get a delay cell each, and nets that
+# repair_design leaves over the slew limit a buffer beside their driver.
+set eco_slew_margin 15
+set eco_cap_margin 15
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_delay_cell sg13g2_dlygate4sd3_1
+set eco_slew_buffer sg13g2_buf_8

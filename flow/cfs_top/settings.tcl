@@ -110,3 +110,11 @@ set sync_first_stage *_sync.stage1*
 
 # Modes, for the checks
 set mode_sdcs {func constraints/cfs_top_func.sdc shift constraints/cfs_top_shift.sdc}
+
+# ECO on the routed top, against extracted parasitics at the three corners
+set eco_slew_margin 15
+set eco_cap_margin 15
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_delay_cell sg13g2_dlygate4sd3_1
+set eco_slew_buffer sg13g2_buf_8

@@ -1,0 +1,358 @@
+# Routed ECO: repairs against extracted parasitics at three corners, then an incremental legalization and route
+
+# The shared setup defines the flow's two corners. Sign-off also times the typical one, so common.tcl is sourced
+# here with a third corner, and its Liberty is read after.
+rename define_corners define_flow_corners
+proc define_corners {args} {
+  define_flow_corners slow typ fast
+}
+source flow/common.tcl
+rename define_corners {}
+rename define_flow_corners define_corners
+read_liberty -corner typ $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro $macros {
+  read_liberty -corner typ $sram_views/lib/${macro}_typ_1p20V_25C.lib
+}
+if {[info exists partition]} {
+  read_liberty -corner typ $partition_views/${partition}_typ.lib
+}
+
+load_design $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set output $::env(STAGE_OUTPUT)
+set eco [file dirname $output]
+set reports build/$level/reports
+file mkdir $eco $reports
+
+# Extraction with the kit's rules, read at each corner with the capacitance scaled as sign-off scales it. The
+# extractor rewrites the wires that it reads, which the detailed router then rejects as non-orthogonal (DRT-1010),
+# so each extraction runs in a session of its own on a saved database. The flow's set_layer_rc replaced the via
+# resistances in the database, and the technology LEF's own are put back there first.
+set cut_resistances {}
+set channel [open $platform/lef/sg13g2_tech.lef]
+set cut ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^LAYER (\S+)} $line -> layer]} {
+    set cut ""
+  } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+    set cut $layer
+  } elseif {[regexp {^END} $line]} {
+    set cut ""
+  } elseif {$cut ne "" && [regexp {^\s*RESISTANCE ([\d.]+) ;} $line -> ohms]} {
+    dict set cut_resistances $cut $ohms
+  }
+}
+close $channel
+if {![dict size $cut_resistances]} {
+  utl::error FLW 90 "no via resistance found in $platform/lef/sg13g2_tech.lef"
+}
+set threads [ord::thread_count]
+
+proc extract {database spef} {
+  global cut_resistances threads
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  dict for {cut ohms} $cut_resistances {
+    puts $channel "\[\[ord::get_db_tech\] findLayer $cut\] setResistance $ohms"
+  }
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file\
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  file delete $spef
+  exec openroad -no_init -threads $threads -exit $script >@ stdout 2>@ stderr
+  file delete $script
+
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      utl::error FLW 91 "$spef has no capacitance unit of 1 PF"
+    }
+    set channel [open [file rootname $spef]_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+}
+
+proc read_corners {spef} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+# Pins over their slew limit at one corner, by slew, from a report of their own
+proc slew_violations {corner} {
+  global reports
+  set file $reports/eco_slew_$corner.rpt
+  report_check_types -max_slew -scenes $corner -violators -max_count 100000 > $file
+  set channel [open $file]
+  set rows [regexp -all -inline -line {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)$} [read $channel]]
+  close $channel
+  set violations {}
+  foreach {row pin slew} $rows {
+    dict set violations $pin $slew
+  }
+  return $violations
+}
+
+# Worst slack and slew by corner
+proc report_corners {title} {
+  set lines [list $title [format "%-6s %9s %9s %9s %9s" corner setup hold "max slew" "slew over"]]
+  foreach corner {slow typ fast} {
+    set slews [dict values [slew_violations $corner]]
+    set worst [expr {[llength $slews] ? [tcl::mathfunc::max {*}$slews] : 0.0}]
+    lappend lines [format "%-6s %9.3f %9.3f %9.3f %9d" $corner [sta::worst_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] $worst [llength $slews]]
+  }
+  utl::report [join $lines \n]
+  return [join $lines \n]
+}
+
+extract $::env(STAGE_INPUT) $eco/5_2_route.spef
+read_corners $eco/5_2_route.spef
+
+# Constraints. The SDC sets the port budgets from the clock arrival, which the extracted parasitics give as
+# sign-off sees it. The timer keeps the nets' reduced models from before the SDC's loads, so the parasitics are
+# read again.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+release_test_controls
+# As in the top's route stage: the test controls are static, and free they would be timed into the ring clock.
+if {[llength [get_clocks -quiet ring_clk]]} {
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+read_corners $eco/5_2_route.spef
+set before [report_corners "routed, before the ECO"]
+
+# Routing layers and reserves as in the route stage, for the incremental global route
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Clock nets stay as they are. Their registers keep their masters too, so that no clock pin changes.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set registers [lsort -unique [lmap cell [all_registers -cells] {get_property $cell ref_name}]]
+set_dont_use [concat $dont_use $registers]
+
+# The resizer estimates the nets that it changes from their placement, and keeps the extracted ones for the rest.
+est::set_parasitics_src placement
+
+# Placement and connections before the repairs
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# Repairs at all three corners
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# The resizer buffers a net along its Steiner tree, which misses the detours that the routes take round the macro
+# rows, and it may not resize the registers. A net still over the limit gets a strong buffer beside its driver.
+set buffered 0
+for {set round 0} {$round < 2} {incr round} {
+  set nets {}
+  foreach corner {slow typ fast} {
+    foreach pin [dict keys [slew_violations $corner]] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {[llength $net] && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  if {![dict size $nets]} break
+  dict for {name net} $nets {
+    incr buffered
+    insert_buffer -buffer_cell $eco_slew_buffer -net $net -buffer_name eco_slew_$buffered \
+      -net_name eco_slew_net_$buffered
+  }
+}
+utl::info FLW 97 "$buffered buffers beside drivers of nets that repair_design left over the slew limit"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+report_corners "after the repairs, changed nets estimated"
+
+# Hold repair can give up on a few endpoints (RSZ-0064). Each gets a delay cell in front of its pin.
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    dict set pins [get_full_name $pin] $pin
+  }
+  if {![dict size $pins]} break
+  dict for {name pin} $pins {
+    if {[$pin is_top_level_port]} {
+      utl::warn FLW 99 "hold at output $name is left to its budget"
+      continue
+    }
+    incr mended
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins $pin -buffer_name eco_hold_$mended \
+      -net_name eco_hold_net_$mended
+  }
+}
+utl::info FLW 92 "$mended delay cells on hold endpoints that repair_timing left"
+
+# The clock nets are free again for the antenna repair, since the router also moves wires that the ECO did not touch.
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Legalize the new and resized cells alone, with every other cell locked where it is
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
+# Nets whose pins changed or moved lose their wires. Cells that are new, resized or moved mark their nets.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::warn FLW 93 "clock net $name changed in the ECO"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+utl::info FLW 94 "[dict size $touched] nets changed, $rewired of them unrouted"
+
+# The router misreads the wires of the clock trunks' non-default rule in a database that it did not route in the
+# same session. It then finds hundreds of spacing violations on them and writes them back with segments missing,
+# which leaves the trunks open. The trunks are unrouted as well and routed again from their guides.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+utl::info FLW 98 "$trunks clock trunks unrouted"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Detailed route. A pin that the router finds without an access point (DRT-1231) stops it, even on a net that
+# the ECO did not touch. Unrouting that pin's net as well and routing again has cleared it.
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+set route_arguments [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+proc route_eco {} {
+  global block route_arguments
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt == 4} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error $message
+      }
+      set net [$term getNet]
+      utl::warn FLW 95 "$pin has no access point, net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+route_eco
+
+# Diodes for what the new routes break, each round followed by another detailed route
+set round 0
+while {[check_antennas] && $round < $antenna_rounds} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  global_connect
+  route_eco
+  incr round
+}
+check_antennas -report_file $reports/antennas_eco.rpt
+
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$violations} {
+  utl::error FLW 96 "the ECO's detailed route leaves $violations violations, listed in $reports/eco_drc.rpt"
+}
+
+save_stage $output
+
+# Timing on the new routes
+extract $output $eco/5_3_eco.spef
+read_corners $eco/5_3_eco.spef
+set after [report_corners "after the ECO"]
+set channel [open $reports/eco.rpt w]
+puts $channel "$before\n\n$after"
+close $channel
+foreach spef {5_2_route 5_3_eco} {
+  foreach corner {slow typ fast} {
+    file delete $eco/${spef}_$corner.spef
+  }
+}
