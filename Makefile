@@ -110,11 +110,19 @@ $(S)/eco/5_3_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/eco/5_3_eco.odb: $(S)/eco.key | $(S)/route/5_2_route.odb
 	$(call openroad_stage,cfs_slice,flow/eco.tcl,$(S)/route/5_2_route.odb)
 
-$(S)/final.key: $(S)/eco.key FORCE
+# A second round repairs what the new routes of the first one break, and keeps a clean database as it is
+$(S)/eco2.key: $(S)/eco.key FORCE
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+
+$(S)/eco/5_4_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
+$(S)/eco/5_4_eco.odb: $(S)/eco2.key | $(S)/eco/5_3_eco.odb
+	$(call openroad_stage,cfs_slice,flow/eco.tcl,$(S)/eco/5_3_eco.odb)
+
+$(S)/final.key: $(S)/eco2.key FORCE
 	$(call key,$< $(SLICE_FLOW) flow/finish.tcl $(SLICE_SDC))
 
-$(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_3_eco.odb
-	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_3_eco.odb)
+$(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_4_eco.odb
+	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_4_eco.odb)
 
 .PHONY: cfs_slice-synth cfs_slice-floorplan cfs_slice-scan cfs_slice-grid cfs_slice-global cfs_slice-place
 .PHONY: cfs_slice-cts cfs_slice-route cfs_slice-eco cfs_slice-final
@@ -126,7 +134,7 @@ cfs_slice-global: $(S)/place/3_1_global.odb
 cfs_slice-place: $(S)/place/3_2_placed.odb
 cfs_slice-cts: $(S)/cts/4_1_cts.odb
 cfs_slice-route: $(S)/route/5_2_route.odb
-cfs_slice-eco: $(S)/eco/5_3_eco.odb
+cfs_slice-eco: $(S)/eco/5_4_eco.odb
 cfs_slice-final: $(S)/final/6_final.odb
 
 # Checks of the placed slice

@@ -112,8 +112,10 @@ proc report_corners {title} {
   return [join $lines \n]
 }
 
-extract $::env(STAGE_INPUT) $eco/5_2_route.spef
-read_corners $eco/5_2_route.spef
+set input_spef $eco/[file rootname [file tail $::env(STAGE_INPUT)]].spef
+set output_spef $eco/[file rootname [file rootname [file tail $output]]].spef
+extract $::env(STAGE_INPUT) $input_spef
+read_corners $input_spef
 
 # Constraints. The SDC sets the port budgets from the clock arrival, which the extracted parasitics give as
 # sign-off sees it. The timer keeps the nets' reduced models from before the SDC's loads, so the parasitics are
@@ -127,8 +129,28 @@ if {[llength [get_clocks -quiet ring_clk]]} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-read_corners $eco/5_2_route.spef
+read_corners $input_spef
 set before [report_corners "routed, before the ECO"]
+
+# A second round has nothing to do on a clean database, which then goes on as it is
+set clean 1
+foreach corner {slow typ fast} {
+  if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0
+      || [dict size [slew_violations $corner]]} {
+    set clean 0
+  }
+}
+if {$clean} {
+  utl::info FLW 99 "no setup, hold or slew violation, so the database is kept as it is"
+  save_stage $output
+  set channel [open $reports/eco.rpt w]
+  puts $channel $before
+  close $channel
+  foreach corner {slow typ fast} {
+    file delete [file rootname $input_spef]_$corner.spef
+  }
+  exit
+}
 
 # Routing layers and reserves as in the route stage, for the incremental global route
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -345,14 +367,14 @@ if {$violations} {
 save_stage $output
 
 # Timing on the new routes
-extract $output $eco/5_3_eco.spef
-read_corners $eco/5_3_eco.spef
+extract $output $output_spef
+read_corners $output_spef
 set after [report_corners "after the ECO"]
 set channel [open $reports/eco.rpt w]
 puts $channel "$before\n\n$after"
 close $channel
-foreach spef {5_2_route 5_3_eco} {
+foreach spef [list $input_spef $output_spef] {
   foreach corner {slow typ fast} {
-    file delete $eco/${spef}_$corner.spef
+    file delete [file rootname $spef]_$corner.spef
   }
 }
