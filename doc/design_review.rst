@@ -54,12 +54,12 @@ implementation runs recorded in ``runs/``.
      - A tree built to 0.3 ns throughout at the slow corner fails the signoff command's 150 ps limit at the registers' clock pins at the typical corner. A leaf at 0.30 ns slow is about 0.195 ns typical.
      - serious
      - Leaves are sized for about 0.22 ns at the slow corner and trunks for 0.3 ns.
-     - clock slew script at every corner and mode, and the signoff clock check, both on the routed layout (planned)
+     - clock slew script at every corner and mode, and the signoff clock check, both on the routed layout (measured below)
    * - R7
      - SRAM read path. The access is 6.63 ns at a realistic clock slew and 7.45 ns aged, which leaves 0.69 ns before clock effects. With the macro on a separate macro tree and about 2 ns of unshared derated latency, slack falls to about 0.34 ns, and a macro clocked 0.4 ns late fails.
      - serious
      - Read data is registered at the macro pins, and each macro's clock pin is on the same leaf cluster as its read data registers.
-     - macro-to-register slack at the aged slow corner in the placed timing runs in ``runs/``, then in the routed runs (planned)
+     - macro-to-register slack at the aged slow corner in the placed timing runs in ``runs/``, then in the routed runs (measured below)
    * - R8
      - Correlator sharing at a stride of 3. Beat 0 of the next group came two cycles after the last sample while the multipliers were still busy, so a sample was lost or landed in the wrong emission.
      - minor
@@ -105,6 +105,45 @@ implementation runs recorded in ``runs/``.
      - serious
      - The tables are invalid after test mode or a core reset and are reloaded with the registers.
      - ``testmode``, ``resets``
+
+Measured against the layouts
+----------------------------
+
+The three budget findings were measured on the routed layouts once they
+existed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Figure
+     - Measured
+     - Run
+   * - R5
+     - Slice utilization over the placeable rows, halos left out
+     - 51.7% (target 52%), 66.5% counting the macros over the core
+     - the floorplan check of the placed slice at commit 844f4d9, and run 02
+   * - R6
+     - Register clock pins at the typical corner (limit 150 ps)
+     - slice 48 ps, top 107 ps
+     - runs 08 and 07, sign-off clocks check
+   * - R6
+     - Clock-tree pins at every corner (limit 0.3 ns)
+     - slice 0.453 ns slow, 0.391 ns typical, 0.345 ns fast, on trunks routed round the bank rows; top 0.206, 0.178 and 0.162 ns
+     - runs 08 and 07, the project's clock slew script
+   * - R7
+     - Table read path (pattern SRAM into ``u_sequencer.pt_rdata``), aged slow corner
+     - +0.160 ns
+     - run 07, sign-off timing
+   * - R7
+     - Bank read paths in the slice, aged slow corner
+     - +0.414 ns, outside sign-off's ten worst setup paths, which end at +0.234 ns
+     - run 08, the finish stage's report and sign-off timing
+
+R6 holds at the registers, where leaves were sized for the typical limit, and
+fails on a few long trunks in the slice, which stand as an open item. R7 holds
+with the read-data registers at the macro pins and each macro on the leaf of
+its read-data registers.
 
 The reviewers also checked the following and found them sound: input to commit
 in 7 cycles against the cap of 8, forwarding at read distances 1 to 3, the

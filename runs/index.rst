@@ -80,3 +80,21 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - 291,545
+   * - :doc:`08-slice-signoff-pass`
+     - slice
+     - SIGNOFF PASS
+     - +0.067
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 391,087
+   * - :doc:`09-top-rebuild`
+     - top
+     - global route, stopped on 55 overflows
+     - not timed
+     - not timed
+     - not timed
+     - 55
+     - not routed
+     - not recorded
