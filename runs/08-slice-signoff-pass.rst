@@ -25,7 +25,11 @@ at all three corners.
    typ        1.733     0.106     0.000         0
    fast       2.618     0.030     0.000         0
 
-The first round legalized 37 hold buffers and some resized cells into full
+The first round ran under make with the script of commit 844f4d9, which differs
+from the committed one only in its file names and in lacking the early exit of
+a clean round. The second round ran by hand with the committed script on the
+first round's output, and its database was put in place of the stage's output
+under the same key. The first round legalized 37 hold buffers and some resized cells into full
 channel rows, some of them far from their nets, and its new routes were longer
 than the repair had estimated. The second round fixed what was left with 26
 more hold buffers and 2 slew buffers. ``signoff run signoff/cfs_slice.toml
