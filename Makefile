@@ -118,11 +118,20 @@ $(S)/eco/5_4_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/eco/5_4_eco.odb: $(S)/eco2.key | $(S)/eco/5_3_eco.odb
 	$(call openroad_stage,cfs_slice,flow/eco.tcl,$(S)/eco/5_3_eco.odb)
 
-$(S)/final.key: $(S)/eco2.key FORCE
+# A third round for what the second one's routes break; on the rebuilt slice of run 12 each round's sizing met
+# timing on its estimates and the new routes of the long nets between the bank rows then missed again
+$(S)/eco3.key: $(S)/eco2.key FORCE
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+
+$(S)/eco/5_5_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
+$(S)/eco/5_5_eco.odb: $(S)/eco3.key | $(S)/eco/5_4_eco.odb
+	$(call openroad_stage,cfs_slice,flow/eco.tcl,$(S)/eco/5_4_eco.odb)
+
+$(S)/final.key: $(S)/eco3.key FORCE
 	$(call key,$< $(SLICE_FLOW) flow/finish.tcl $(SLICE_SDC))
 
-$(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_4_eco.odb
-	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_4_eco.odb)
+$(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_5_eco.odb
+	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_5_eco.odb)
 
 .PHONY: cfs_slice-synth cfs_slice-floorplan cfs_slice-scan cfs_slice-grid cfs_slice-global cfs_slice-place
 .PHONY: cfs_slice-cts cfs_slice-route cfs_slice-eco cfs_slice-final
@@ -134,7 +143,7 @@ cfs_slice-global: $(S)/place/3_1_global.odb
 cfs_slice-place: $(S)/place/3_2_placed.odb
 cfs_slice-cts: $(S)/cts/4_1_cts.odb
 cfs_slice-route: $(S)/route/5_2_route.odb
-cfs_slice-eco: $(S)/eco/5_4_eco.odb
+cfs_slice-eco: $(S)/eco/5_5_eco.odb
 cfs_slice-final: $(S)/final/6_final.odb
 
 # Checks of the placed slice

@@ -218,8 +218,20 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 utl::info FLW 97 "$buffered buffers beside drivers of nets that repair_design left over the slew limit"
-# Buffer removal merges nets whose incremental global routes then miss a pin, which stops the repair (GRT-0703)
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+# Setup repair by sizing, pin swaps and cloning alone. Buffer removal merges nets whose incremental global routes
+# then miss a pin, which stops the repair (GRT-0703). Rebuffering strung 40 sg13g2_buf_1 in series on a side path
+# of the rebuilt slice (4.2 ns), which legalization then spread to 6.2 ns (setup -2.151 ns after the round); without
+# it, the same repair reached +0.037 ns on the estimates where it had reached -0.124 ns.
+# The resizer estimates the nets of the cells that it resizes from their placement, though their routes stay: on the
+# routed slice of run 12 a path read up to 0.13 ns better on them. The extracted parasitics are read again after
+# each pass, and the repair goes on from them.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
+  read_corners $input_spef
+  set slack [sta::worst_slack -max -scene slow]
+  utl::info FLW 84 [format "setup repair pass %d: %.3f ns at slow on the extracted parasitics" $pass $slack]
+  if {$slack >= 0} break
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 report_corners "after the repairs, changed nets estimated"
 
@@ -249,7 +261,13 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
-# Legalize the new and resized cells alone, with every other cell locked where it is
+# Legalize the new and resized cells alone, with every other cell locked where it is. The placement blockages along
+# the macros' pin edges kept the global placer out of rows there; the ECO's few cells may use those rows. In the
+# slice, the channel between the bank rows fills to about 90%, and with the blockages hard, locked neighbours left
+# its new cells no room short of the far side of a bank row (up to 381.6 um away).
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -259,9 +277,120 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
+
+# How far legalization moved each new or resized cell from where the repairs put it, farthest first
+set dbu [$block getDbUnitsPerMicron]
+proc displaced {wanted limit} {
+  global block dbu
+  set moved {}
+  dict for {name location} $wanted {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$distance > $limit} {
+      lappend moved [list $name $distance $x0 $y0 $x1 $y1]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $moved]
+}
+
+# A cell moved more than 20 um goes back where the repairs put it, and the unchanged cells within 20 um of that
+# place may move up to 30 um to make room for it; every other cell stays locked. Where that finds no legal
+# placement, the first one stands.
+set far [displaced $wanted 20.0]
+set neighbours {}
+if {[llength $far]} {
+  set first {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set first [$inst getName] [$inst getLocation]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach cell $far {
+    lassign $cell name distance x0 y0
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x0 $y0
+  }
+  set reach [expr {round(20.0 * $dbu)}]
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    foreach cell $far {
+      lassign $cell name distance x0 y0
+      if {abs($x - $x0) <= $reach && abs($y - $y0) <= $reach} {
+        $inst setPlacementStatus PLACED
+        dict set neighbours [$inst getName] [$inst getLocation]
+        break
+      }
+    }
+  }
+  utl::info FLW 87 "[llength $far] cells moved more than 20 um are legalized again with [dict size $neighbours]\
+    unchanged neighbours free"
+  # A cell that finds no place within 30 um (DPL-0035) keeps its first legalization, and the others try again
+  set free [dict create {*}[concat {*}[lmap cell $far {list [lindex $cell 0] [lrange $cell 2 3]}]] {*}$neighbours]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement 30} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set stuck [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $log]
+    dict for {name location} $free {
+      set inst [$block findInst $name]
+      $inst setPlacementStatus PLACED
+      $inst setLocation {*}$location
+    }
+    if {![llength $stuck] || $attempt == 20} {
+      utl::warn FLW 86 "no placement within 30 um ($message), so the first legalization stands"
+      foreach cell $far {
+        [$block findInst [lindex $cell 0]] setLocation {*}[dict get $first [lindex $cell 0]]
+      }
+      set neighbours {}
+      break
+    }
+    foreach {line name} $stuck {
+      set inst [$block findInst $name]
+      if {[dict exists $first $name]} {
+        $inst setLocation {*}[dict get $first $name]
+      }
+      $inst setPlacementStatus LOCKED
+      dict unset free $name
+      dict unset neighbours $name
+      utl::warn FLW 85 "$name keeps its first legalization"
+    }
+  }
+  foreach name [dict keys $wanted] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# A cell still moved further than the bound would be timed on a route that its repair never saw, so the round stops
+set far [displaced $wanted 20.0]
+foreach cell [lrange $far 0 9] {
+  lassign $cell name distance x0 y0 x1 y1
+  utl::report [format "  %s (%s) %.1f um, from (%.1f, %.1f) to (%.1f, %.1f)" $name \
+    [[[$block findInst $name] getMaster] getName] $distance [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+set farthest [expr {[llength $far] ? [lindex $far 0 1] : 0.0}]
+set pushed [displaced $neighbours 0.0]
+utl::info FLW 89 [format "legalization moved %d of %d new and resized cells more than 20 um, at most %.1f um;\
+  %d unchanged neighbours moved, at most %.1f um" [llength $far] [dict size $wanted] $farthest [llength $pushed] \
+  [expr {[llength $pushed] ? [lindex $pushed 0 1] : 0.0}]]
+set max_displacement 200.0
+if {$farthest > $max_displacement} {
+  utl::error FLW 88 [format "legalization moved a new or resized cell %.1f um, more than %.1f um" $farthest \
+    $max_displacement]
 }
 global_connect
 check_placement
