@@ -116,3 +116,12 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - not recorded
+   * - :doc:`12-slice-eco-legalization`
+     - slice
+     - whole sign-off run, current RTL
+     - -0.209
+     - -0.209
+     - +0.010
+     - 0
+     - 0
+     - 395,387

@@ -11,26 +11,28 @@ placed copies of the hardened partition `cfs_slice` and 18 SRAMs.
 
 ![The routed top: four slices in the corners, mirrored so their ports face the band of top logic at the centre](runs/cfs_top.png)
 
-**Status: the slice is signed off, the top is not.** The slice passes every
-check of the `signoff` command (SIGNOFF PASS, run 08), including DRC, LVS,
-equivalence, gate-level simulation, timing at all three corners and IR drop.
-The top, rebuilt around that slice (run 10), passes every check of the command
-but one: DRC, LVS, equivalence, timing at all three corners in both modes,
-slew, power, IR drop and the levels check. Its gate-level simulation fails
-three tests when the flops and memories start from random values, and the RTL
-bench fails the same way on some seeds: the correlator's sum registers sit
-behind clock gates that stay closed during reset, so in simulation a reset
-without a falling edge never reaches them. The RTL now opens those gates during
-reset, but the layouts of runs 08 and 10 predate that change. The slice
-rebuilt with it (run 11) did not reach a layout that could be signed off: its
-ECO stage placed repair cells across a bank row from their nets. The project's own checks still
-fail on the slice's clock tree: clock-tree transition (0.453 ns on a trunk that
-the router takes round the inner bank row, against 0.3 ns), the trunk rule
-(96.6% in the slice and 98.0% in the top, against 100%) and the skew across
-both levels (0.946 ns at slow, against 0.6 ns), which comes from the slice's
-own spread of 0.79 ns. Flat timing misses hold by 0.042 ns on three input
-budget paths. The open items, with their figures, are in
-[signoff/pending](signoff/pending).
+**Status: nothing on the current RTL is signed off yet.** The slice of run 08
+passed every check of the `signoff` command (SIGNOFF PASS), and the top rebuilt
+around it (run 10) passed every check but gate-level simulation, which failed
+three tests from random initial values: the correlator's sum registers sit
+behind clock gates that stayed closed during reset, so in simulation a reset
+without a falling edge never reached them. The RTL now opens those gates during
+reset (see RTL freeze below), so both layouts are out of date.
+
+The slice rebuilt on the current RTL (run 12) needed a new ECO stage: its
+repair cells had been legalized across a bank row (run 11). With bounded
+legalization, setup repair by sizing on extracted parasitics and a third ECO
+round, its sign-off run misses two items: setup by 0.209 ns at one endpoint,
+`u_rmw.sum_i[22]`, whose launching clock leaf is 0.39 ns later than its
+capturing one, and one antenna net that the ECO's diodes did not mend. The top
+around this slice has not been through sign-off. The project's own checks
+still fail on the slice's clock tree as measured in runs 08 and 10: clock-tree
+transition (0.453 ns on a trunk routed round the inner bank row, against
+0.3 ns), the trunk rule (96.6% in the slice and 98.0% in the top, against
+100%) and the skew across both levels (0.946 ns at slow, against 0.6 ns),
+which comes from the slice's own spread of 0.79 ns. Flat timing missed hold by
+0.042 ns on three input budget paths. The open items, with their figures, are
+in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -45,15 +47,16 @@ budget paths. The open items, with their figures, are in
 | Top cells | 12,000 planned | 10,953 | runs/10-top-signoff-on-slice.rst |
 | Slice utilization of the placeable area | 52% | 51.7% | runs/02-slice-placement.rst, floorplan check at 844f4d9 |
 | Top aspect ratio, channels | 1.3:1, at most 30 um | 1.299:1, 29.76 um | runs/10-top-signoff-on-slice.rst |
-| Slice setup slack, aged slow corner | 0 ns | +0.067 ns | runs/08-slice-signoff-pass.rst |
-| Slice hold slack, fast and typical corners | 0 ns | +0.030 ns, +0.106 ns | runs/08-slice-signoff-pass.rst |
+| Slice setup slack, aged slow corner | 0 ns | +0.067 ns before the RTL change; -0.209 ns at 1 endpoint on the current RTL | runs/08-slice-signoff-pass.rst, runs/12-slice-eco-legalization.rst |
+| Slice hold slack, fast and typical corners | 0 ns | +0.030 ns, +0.106 ns before the RTL change | runs/08-slice-signoff-pass.rst |
 | Slice data transition, aged slow corner | 0.6 ns | none over | runs/08-slice-signoff-pass.rst |
 | Slice register clock-pin slew, typical | 150 ps | 48 ps | runs/08-slice-signoff-pass.rst |
 | Slice clock-tree transition, every corner | 0.3 ns | 0.453 ns slow, 7 pins over | runs/08-slice-signoff-pass.rst |
 | Slice insertion delay and spread, slow | within 5.1 ns, 0.6 ns flat | 1.961 to 2.753 ns, 0.791 ns | runs/08-slice-signoff-pass.rst |
 | Clock trunks on Metal4/Metal5 at double rule | 100% | slice 96.6%, top 98.0% | runs 08 and 10 |
 | Slice power, static IR drop | 1.0% drop | 18.3 mW, 0.12% | runs/08-slice-signoff-pass.rst |
-| Slice DRC, LVS | clean | clean | runs/08-slice-signoff-pass.rst |
+| Slice DRC, LVS | clean | clean before the RTL change | runs/08-slice-signoff-pass.rst |
+| Slice antenna rules | no net over | 1 net over on the current RTL (ratio 318.96 against 200) | runs/12-slice-eco-legalization.rst |
 | Top setup slack, aged slow corner | 0 ns | +0.053 ns | runs/10-top-signoff-on-slice.rst |
 | Top hold slack, fast and typical corners | 0 ns | +0.022 ns, +0.092 ns | runs/10-top-signoff-on-slice.rst |
 | Top data transition, aged slow corner | 0.6 ns | 0.526 ns, none over | runs/10-top-signoff-on-slice.rst |
@@ -67,7 +70,8 @@ budget paths. The open items, with their figures, are in
 
 Figures come from the runs named beside them: runs 07 and earlier were built
 from commit c886308 and before, run 08 from commit 6341f9d, run 10 from the
-commit that adds its record.
+commit that adds its record, run 12 from commit f69825d (the RTL of commit
+a203d59).
 
 ## RTL freeze
 
