@@ -205,6 +205,15 @@ the slice alone, and the top's gate-level simulation has not run on it.
      - 18.3 mW
      - 18.2 mW
 
+The project's own checks on the same database (``make cfs_slice-clock-slew
+cfs_slice-trunks cfs_slice-scan-shift``): scan shift passes on all four chains
+(645 and 646 flops); clock-tree transition fails at 0.571 ns at slow,
+0.502 ns at typical and 0.450 ns at fast, at ``clkbuf_3_2_0_pipe_clk/A``
+(8, 5 and 5 pins over 0.3 ns; run 08: 0.453 ns), with register clock pins at
+49 ps at typical; the trunk rule fails at 98.51% of the trunk wiring on
+Metal4 and Metal5, 146 of 256 trunk nets wholly so (run 08: 96.59%, 169 of
+296).
+
 The hold cell at the south-east corner and the antenna net are left as they
 are. What stands for the slice: the clock tree's spread, which puts the
 launching leaf of ``u_rmw.sum_i[22]`` 0.39 ns after its capturing one (the

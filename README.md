@@ -26,11 +26,11 @@ round, its sign-off run misses two items: setup by 0.209 ns at one endpoint,
 `u_rmw.sum_i[22]`, whose launching clock leaf is 0.39 ns later than its
 capturing one, and one antenna net that the ECO's diodes did not mend. The top
 around this slice has not been through sign-off. The project's own checks
-still fail on the slice's clock tree as measured in runs 08 and 10: clock-tree
-transition (0.453 ns on a trunk routed round the inner bank row, against
-0.3 ns), the trunk rule (96.6% in the slice and 98.0% in the top, against
-100%) and the skew across both levels (0.946 ns at slow, against 0.6 ns),
-which comes from the slice's own spread of 0.79 ns. Flat timing missed hold by
+still fail on the clock trees: clock-tree transition in the slice (0.571 ns at
+slow in run 12, against 0.3 ns), the trunk rule (98.5% in the slice of run 12
+and 98.0% in the top of run 10, against 100%) and the skew across both levels
+(0.946 ns at slow in run 10, against 0.6 ns), which comes from the slice's own
+spread of 0.79 ns. Flat timing missed hold by
 0.042 ns on three input budget paths. The open items, with their figures, are
 in [signoff/pending](signoff/pending).
 
@@ -51,9 +51,9 @@ in [signoff/pending](signoff/pending).
 | Slice hold slack, fast and typical corners | 0 ns | +0.030 ns, +0.106 ns before the RTL change | runs/08-slice-signoff-pass.rst |
 | Slice data transition, aged slow corner | 0.6 ns | none over | runs/08-slice-signoff-pass.rst |
 | Slice register clock-pin slew, typical | 150 ps | 48 ps | runs/08-slice-signoff-pass.rst |
-| Slice clock-tree transition, every corner | 0.3 ns | 0.453 ns slow, 7 pins over | runs/08-slice-signoff-pass.rst |
+| Slice clock-tree transition, every corner | 0.3 ns | 0.571 ns slow, 8 pins over | runs/12-slice-eco-legalization.rst |
 | Slice insertion delay and spread, slow | within 5.1 ns, 0.6 ns flat | 1.961 to 2.753 ns, 0.791 ns | runs/08-slice-signoff-pass.rst |
-| Clock trunks on Metal4/Metal5 at double rule | 100% | slice 96.6%, top 98.0% | runs 08 and 10 |
+| Clock trunks on Metal4/Metal5 at double rule | 100% | slice 98.5%, top 98.0% | runs 12 and 10 |
 | Slice power, static IR drop | 1.0% drop | 18.3 mW, 0.12% | runs/08-slice-signoff-pass.rst |
 | Slice DRC, LVS | clean | clean before the RTL change | runs/08-slice-signoff-pass.rst |
 | Slice antenna rules | no net over | 1 net over on the current RTL (ratio 318.96 against 200) | runs/12-slice-eco-legalization.rst |
