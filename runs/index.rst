@@ -125,3 +125,12 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - 395,387
+   * - :doc:`13-top-on-slice-12`
+     - top
+     - whole sign-off run, on the run 12 slice
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - not recorded

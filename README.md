@@ -25,7 +25,11 @@ legalization, setup repair by sizing on extracted parasitics and a third ECO
 round, its sign-off run misses two items: setup by 0.209 ns at one endpoint,
 `u_rmw.sum_i[22]`, whose launching clock leaf is 0.39 ns later than its
 capturing one, and one antenna net that the ECO's diodes did not mend. The top
-around this slice has not been through sign-off. The project's own checks
+rebuilt around this slice (run 13) misses one item of its sign-off run so far:
+a clock leaf that drives nine pins (at most 8), eight registers and the weight
+table's clock pin that the tree stage hangs on them; its timing, gate-level
+simulation (all 22 items, the three tests of run 10 among them), LVS and power
+pass. The project's own checks
 still fail on the clock trees: clock-tree transition in the slice (0.571 ns at
 slow in run 12, against 0.3 ns), the trunk rule (98.5% in the slice of run 12
 and 98.0% in the top of run 10, against 100%) and the skew across both levels
@@ -64,14 +68,14 @@ in [signoff/pending](signoff/pending).
 | Top clock-tree transition, every corner | 0.3 ns | 0.217 ns | runs/10-top-signoff-on-slice.rst |
 | Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 4.015 ns; skew 0.946 ns slow, 0.729 ns typical, 0.583 ns fast | runs/10-top-signoff-on-slice.rst |
 | Flat timing, both modes | 0 ns | setup +0.043 ns, hold -0.042 ns on 3 input budget paths | runs/10-top-signoff-on-slice.rst |
-| Top gate-level simulation | every test, every seed | 19 of 22, three tests fail at random initial seed 3 | runs/10-top-signoff-on-slice.rst |
+| Top gate-level simulation | every test, every seed | 22 of 22 (run 10: 19 of 22, three tests failed at random initial seed 3) | runs/13-top-on-slice-12.rst |
 | Top power, static IR drop | 1.0% drop | 96.0 mW, 0.09% | runs/10-top-signoff-on-slice.rst |
 | Top DRC, LVS | clean | clean | runs/10-top-signoff-on-slice.rst |
 
 Figures come from the runs named beside them: runs 07 and earlier were built
 from commit c886308 and before, run 08 from commit 6341f9d, run 10 from the
 commit that adds its record, run 12 from commit f69825d (the RTL of commit
-a203d59).
+a203d59), run 13 from the same commit.
 
 ## RTL freeze
 
