@@ -46,8 +46,10 @@ Sign-off
 --------
 
 ``signoff run signoff/cfs_top.toml --record -j 8`` on the final database, in
-that build folder, with the lock compared. Every group that had ended when
-this record was written passed but one:
+that build folder, with the lock compared. It ended ``SIGNOFF FAIL cfs_top (not signed off): 28
+passed; failed: electrical, levels``. DRC (2,804 s) and LVS pass; setup
++0.093 ns, hold +0.047 ns, 95.6 mW (``runs/signoff.csv``). ``levels`` fails
+because the slice of run 12 is not signed off. Excerpts:
 
 .. code-block:: text
 

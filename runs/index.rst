@@ -128,9 +128,9 @@ clocks. Area is the standard-cell area, macros left out.
    * - :doc:`13-top-on-slice-12`
      - top
      - whole sign-off run, on the run 12 slice
-     - see record
-     - see record
-     - see record
+     - +0.093
+     - 0
+     - +0.047
      - 0
      - 0
-     - not recorded
+     - 289,500

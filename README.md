@@ -25,11 +25,12 @@ legalization, setup repair by sizing on extracted parasitics and a third ECO
 round, its sign-off run misses two items: setup by 0.209 ns at one endpoint,
 `u_rmw.sum_i[22]`, whose launching clock leaf is 0.39 ns later than its
 capturing one, and one antenna net that the ECO's diodes did not mend. The top
-rebuilt around this slice (run 13) misses one item of its sign-off run so far:
-a clock leaf that drives nine pins (at most 8), eight registers and the weight
-table's clock pin that the tree stage hangs on them; its timing, gate-level
-simulation (all 22 items, the three tests of run 10 among them), LVS and power
-pass. The project's own checks
+rebuilt around this slice (run 13) fails two items of its sign-off run: a clock
+leaf that drives nine pins (at most 8), eight registers and the weight table's
+clock pin that the tree stage hangs on them, and the levels check, since the
+slice under it is not signed off. Its DRC, LVS, timing (setup +0.093 ns, hold
++0.047 ns), power and gate-level simulation (all 22 items, the three tests of
+run 10 among them) pass. The project's own checks
 still fail on the clock trees: clock-tree transition in the slice (0.571 ns at
 slow in run 12, against 0.3 ns), the trunk rule (98.5% in the slice of run 12
 and 98.0% in the top of run 10, against 100%) and the skew across both levels
