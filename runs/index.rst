@@ -133,4 +133,4 @@ clocks. Area is the standard-cell area, macros left out.
      - +0.047
      - 0
      - 0
-     - 289,500
+     - 289,504
