@@ -75,7 +75,9 @@ checks: cfs_slice-clock-slew cfs_top-clock-slew cfs_slice-trunks cfs_top-trunks 
   cfs_slice-scan-shift cfs_top-scan-shift xprop cfs_top-floorplan-check-final
 
 # Sign-off: both levels rebuilt to their final layouts, the signoff command on each, then our own checks on what
-# it wrote. Every part runs, and the target fails at the end if one of them failed.
+# it wrote. The slice's signoff run, the top's build and the random-start runs go side by side, since the top takes
+# its slice views from the flow's own extraction. Every part runs, and the target fails at the end if one of them
+# failed.
 SIGNOFF_THREADS ?= 6
 .PHONY: signoff signoff-cfs_slice signoff-cfs_top
 signoff-cfs_slice: $(S)/final/6_final.odb
@@ -86,7 +88,8 @@ signoff-cfs_top: $(T)/final/6_final.odb
 
 signoff:
 	status=0; \
-	for target in signoff-cfs_slice signoff-cfs_top checks random-start; do \
+	$(MAKE) -k -j 3 signoff-cfs_slice $(T)/final/6_final.odb random-start || status=1; \
+	for target in signoff-cfs_top checks; do \
 	  $(MAKE) -k $$target || status=1; \
 	done; \
 	exit $$status

@@ -6,7 +6,10 @@ read_constraints $func_sdc
 release_test_controls
 set_dont_use $dont_use
 
-global_placement -density $place_density -timing_driven
+# Each cell is placed as if a site wider on either side. Without that room the tree stage's hold buffers and the
+# repairs' upsizing were legalized up to 125 um away in the full port corner, across the correlator's carry chain
+# (run 17: setup +0.18 ns after the tree's setup repair, -0.98 ns after the hold repair's legalization).
+global_placement -density $place_density -timing_driven -pad_left $place_padding -pad_right $place_padding
 
 source flow/stitch.tcl
 

@@ -52,6 +52,7 @@ set topmetal1_pitch 50.4
 
 # Placement
 set place_density 0.60
+set place_padding 1
 set output_port_buffer sg13g2_buf_4
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
