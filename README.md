@@ -91,7 +91,7 @@ Changes since the freeze:
 
 | Change | Reason |
 |---|---|
-| The correlator's sum clock gates open while `rst_n` is low | Gate-level simulation of the top (run 10) failed three tests from random initial values, and the RTL bench failed the same way on some seeds. Where the reset synchronizer starts low, the reset has no falling edge in simulation, and the sum registers behind their closed gates kept random values into the first emission. |
+| The correlator's sum clock gates open while `rst_n` is low | Gate-level simulation of the top (run 10) failed three tests from random initial values. Where the reset synchronizer starts low, the reset has no falling edge in simulation, and the sum registers behind their closed gates kept random values into the first emission. The RTL bench's later stops from random initial values (18 of 60 seeds) had another cause, its own judgement of the power-on reset's first edge, and were fixed in the bench. |
 | The read-modify-write unit keeps three copies of its old-sum select registers, one for each sum (weight, I and Q), kept apart through synthesis | The slice's sign-off run of run 12 missed setup by 0.209 ns at `u_rmw.sum_i[22]`, launched by `u_rmw.select_bank1`, whose 64 loads took three buffer stages (0.71 ns at the slow corner) before the first gate of the path. |
 
 ## Building and testing
