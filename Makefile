@@ -144,6 +144,11 @@ $(S)/final.key: $(S)/best.key FORCE
 $(S)/final/6_final.odb: $(S)/final.key | $(S)/eco/5_6_best.odb
 	$(call openroad_stage,cfs_slice,flow/finish.tcl,$(S)/eco/5_6_best.odb)
 
+# The final stage writes the slice's extraction and layout beside its database. Named as its outputs here, they let a
+# parallel make wait for them rather than stop for want of a rule.
+$(S)/final/6_final.spef $(S)/final/6_final.gds: | $(S)/final/6_final.odb
+	test -f $@
+
 .PHONY: cfs_slice-synth cfs_slice-floorplan cfs_slice-scan cfs_slice-grid cfs_slice-global cfs_slice-place
 .PHONY: cfs_slice-cts cfs_slice-route cfs_slice-eco cfs_slice-final
 cfs_slice-synth: $(S)/synth/1_2_yosys.v

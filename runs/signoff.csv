@@ -9,11 +9,11 @@ cfs_slice,excepted_endpoints,0
 cfs_slice,exceptions,4
 cfs_slice,hold_slack_ns,0.006694
 cfs_slice,period_ns,8.7
-cfs_slice,power_mw,18.1115
+cfs_slice,power_mw,18.7394
 cfs_slice,setup_slack_ns,0.099475
 cfs_slice,synth_cells,16617
 cfs_slice,timed_endpoints,11478
-cfs_slice,wire_length_um,1.28884e+06
+cfs_slice,wire_length_um,1.24899e+06
 cfs_top,bench_cycles,75010
 cfs_top,bench_readout_voxels_per_cycle,2
 cfs_top,bench_voxels_per_cycle,4
