@@ -79,12 +79,14 @@ checks: cfs_slice-clock-slew cfs_top-clock-slew cfs_slice-trunks cfs_top-trunks 
 # its slice views from the flow's own extraction. Every part runs, and the target fails at the end if one of them
 # failed.
 SIGNOFF_THREADS ?= 6
-.PHONY: signoff signoff-cfs_slice signoff-cfs_top
+# Further options of the signoff command, as --release for a release run
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-cfs_slice signoff-cfs_top release
 signoff-cfs_slice: $(S)/final/6_final.odb
-	signoff run signoff/cfs_slice.toml --out build/signoff/cfs_slice -j $(SIGNOFF_THREADS)
+	signoff run signoff/cfs_slice.toml --out build/signoff/cfs_slice -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-cfs_top: $(T)/final/6_final.odb
-	signoff run signoff/cfs_top.toml --out build/signoff/cfs_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/cfs_top.toml --out build/signoff/cfs_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \
@@ -92,4 +94,11 @@ signoff:
 	for target in signoff-cfs_top checks; do \
 	  $(MAKE) -k $$target || status=1; \
 	done; \
+	exit $$status
+
+# Release: the signoff command's release bars at both levels, our own checks, then the hand-off views and their check
+release:
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff handoff-view-check || status=1; \
 	exit $$status

@@ -17,7 +17,7 @@ cfs_slice,wire_length_um,1.24899e+06
 cfs_top,bench_cycles,75010
 cfs_top,bench_readout_voxels_per_cycle,2
 cfs_top,bench_voxels_per_cycle,4
-cfs_top,cell_area_um2,292153
+cfs_top,cell_area_um2,285855
 cfs_top,core_area_um2,8.7143e+06
 cfs_top,die_area_um2,8.97333e+06
 cfs_top,excepted_endpoints,344
@@ -25,7 +25,7 @@ cfs_top,exceptions,20
 cfs_top,hold_slack_ns,0.039776
 cfs_top,max_delays_ns,58.7
 cfs_top,period_ns,8.7
-cfs_top,power_mw,95.1683
+cfs_top,power_mw,97.6885
 cfs_top,setup_slack_ns,0.04241
 cfs_top,synth_cells,10953
 cfs_top,timed_endpoints,9288
