@@ -9,10 +9,9 @@ configuration ring and scan entering from the south. What the ports mean is
 given in the Vanikoro-CFS interface specification, section Top-level ports.
 This page gives what the chip needs to place, power, clock and time the block.
 
-Figures come from the current build: the top of run 15 (record "Top rebuilt on
-the slice of run 14") around the slice of run 14 (record "Slice with per-sum
-select registers"). The release run will replace them, and its hand-off views
-carry its own figures.
+Figures come from the release build, run 19, in which both levels were built
+from an empty build folder at commit 82c8cdb. The hand-off views of that build
+carry the same figures.
 
 Instantiation
 -------------
@@ -83,28 +82,28 @@ the clock pins' min and max clock tree paths.
      - typical (ns)
      - fast (ns)
    * - ``clk``, every sink
-     - 2.403 to 3.791
-     - 1.573 to 2.586
-     - 1.104 to 1.886
+     - 2.398 to 3.381
+     - 1.559 to 2.188
+     - 1.085 to 1.541
    * - ``clk``, ``vox_*`` input registers
-     - 2.821 to 3.403
-     - 1.809 to 2.180
-     - 1.255 to 1.515
+     - 2.633 to 3.178
+     - 1.686 to 2.031
+     - 1.171 to 1.411
    * - ``clk``, readout registers (``rd_ready``)
-     - 2.885 to 3.397
-     - 1.858 to 2.184
-     - 1.295 to 1.519
+     - 2.680 to 3.156
+     - 1.713 to 2.013
+     - 1.193 to 1.400
    * - ``ring_clk``, every sink
-     - 0.685 to 0.867
-     - 0.458 to 0.580
-     - 0.327 to 0.421
+     - 0.680 to 0.868
+     - 0.456 to 0.578
+     - 0.329 to 0.415
 
 The chip's tree must balance the beamformer's output registers and the scan
 converter's input registers against the block's port registers, not against
 the clock pin. For example, at the fast corner a ``vox_*`` bit must be held
-1.111 ns after ``clk`` reaches the block's pin (see Port budgets). If the
-beamformer's register is clocked 1.3 ns after that edge, close to the 1.255 to
-1.515 ns of the input registers, its clock-to-output alone covers the
+1.017 ns after ``clk`` reaches the block's pin (see Port budgets). If the
+beamformer's register is clocked 1.3 ns after that edge, close to the 1.171 to
+1.411 ns of the input registers, its clock-to-output alone covers the
 requirement. Clocked at the pin's own edge, it would need about 1 ns of delay
 cells on each of the 132 bits.
 
@@ -155,39 +154,39 @@ setup requirement means the data may arrive after the edge at the clock pin.
      - Latest out, slow (ns)
      - Earliest out, fast (ns)
    * - ``vox_*``, ``clk``
-     - -0.717
-     - 1.111
+     - -1.119
+     - 1.017
      -
      -
    * - ``rd_ready`` in, ``rd_*`` out, ``clk``
-     - -0.001
-     - 1.091
-     - 4.405
-     - 1.511
+     - 0.383
+     - 0.990
+     - 4.181
+     - 1.418
    * - ``emi_next``, ``emi_ready`` in, ``emi_*`` out, ``clk``
-     - 1.078
-     - 1.072
-     - 5.545
-     - 1.632
+     - 1.221
+     - 1.070
+     - 5.425
+     - 1.548
    * - ``ring_in*`` in, ``ring_out*`` out, ``ring_clk``
-     - 0.430
-     - 0.148
-     - 2.310
-     - 0.678
+     - 0.455
+     - 0.141
+     - 2.326
+     - 0.726
    * - ``scan_in``, ``scan_out`` bits 0 to 18, ``clk``
-     - 0.708
-     - 1.055
-     - 6.909
-     - 1.776
+     - 0.357
+     - 1.076
+     - 6.918
+     - 1.620
    * - ``scan_in``, ``scan_out`` bit 19, ``ring_clk``
-     - 0.214
-     - 0.113
-     - 2.398
-     - 0.849
+     - 0.230
+     - 0.116
+     - 2.190
+     - 0.810
 
 The views hold no driver at the inputs, so the chip's driver and wire count in
 the chip's own timing. ``rst_n`` and ``ring_rst_n`` go straight to their
-synchronizers. The views give their recovery (-1.946 ns and 0.382 ns at the
+synchronizers. The views give their recovery (-1.539 ns and 0.393 ns at the
 slow corner), and the wire from the chip's reset source is bounded to one
 period of the clock.
 
@@ -220,22 +219,26 @@ block's pins comes on top of both and is the chip's own budget.
      - Power
      - Drop on ``VDD``
      - Drop on ``VSS``
-   * - ``cfs_top`` (run 15)
-     - 95.2 mW
-     - 0.097%
-     - 0.086%
-   * - ``cfs_slice`` (run 14)
-     - 18.1 mW each
-     - 0.071%
+   * - ``cfs_top`` (run 19)
+     - 97.7 mW, slices included
+     - 0.093%
      - 0.068%
+   * - ``cfs_slice`` (run 19)
+     - 18.7 mW each
+     - at most 0.133%
+     - at most 0.133%
 
-Two things limit the top's figures. Its sign-off held every strap at the supply
-over its whole length, and it takes the slices from their views, which carry
-no power, so both the 95.2 mW and the top's drop leave out the slices' current.
-The block draws about 95.2 + 4 x 18.1 = 168 mW, or 140 mA at 1.20 V, about
-2.2 mA per strap. At the kit's 0.0145 ohm per square a strap is 6.2 ohm end to
-end, so fed at both ends it adds about 1.7 mV (0.14%) at its middle, and fed at
-one end about 7 mV (0.6%). Feed every strap at both ends.
+For the slice the table gives the drop on the worse of its two rails, 0.133%
+(1.6 mV), as a bound on both.
+
+The top's sign-off counts each slice with the 18.7 mW of the slice's own
+sign-off, so the 97.7 mW is the whole block and the top's drop includes the
+slices' current. Its analysis still holds every strap at the supply over its
+whole length, and leaves out the drop along the straps themselves. The block
+draws 97.7 mW, or 81 mA at 1.20 V, about 1.3 mA per strap. At the kit's
+0.0145 ohm per square a strap is 6.2 ohm end to end, so fed at both ends it
+adds about 1.0 mV (0.08%) at its middle, and fed at one end about 4 mV (0.3%).
+Feed every strap at both ends.
 
 Resets
 ------
@@ -290,8 +293,8 @@ Test
 ----
 
 The block is full scan, with 20 chains on ``scan_in[19:0]`` and
-``scan_out[19:0]``, all shifted at 20 MHz. The lengths are those flushed by the
-shift simulation of runs 14 and 15.
+``scan_out[19:0]``, all shifted at 20 MHz. The lengths are those of the
+netlists of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +419,9 @@ out (the check below does the same):
    set_timing_derate -early -cell_delay 1.0 [get_cells u_cfs_top]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_cfs_top]
 
-An ungraded view is far off. At the fast corner the plain model asked 0.19 ns
+An ungraded view is far off. At the fast corner the plain model asked 0.16 ns
 less hold at ``vox_i`` than the routed top, and gave an earliest clock to
-output 0.37 ns later than the routed top's at ``scan_out``, so it would hide
+output 0.39 ns later than the routed top's at ``scan_out``, so it would hide
 hold misses in the chip.
 
 View check
@@ -438,14 +441,15 @@ against the same hand-off.
 The tolerance is 20 ps. That is under half of the 50 ps hold uncertainty on
 every path of the constraints, so the chip's own margins absorb an error of
 that size. The errors the check is there for are far larger: the view without
-the grade was off by up to 0.84 ns at the slow corner and 0.37 ns at the fast
+the grade was off by up to 0.91 ns at the slow corner and 0.39 ns at the fast
 one, and a view of another corner is off by more than 1 ns (compare the slow
 and fast columns under Port budgets). A sound view agrees within a few ps, at
 the outputs, where the view puts the load at its driver and the routed top at
-the end of the wire. On the views of run 15 the worst difference was 1.8 ps
-(earliest clock to output of ``scan_out[17]``), and the check took 51 s. A copy
-of the slow view with the clock to output of ``rd_i[0]`` scaled by 1.02 failed
-it by 83.5 ps.
+the end of the wire. On the views of run 19 the worst difference was 1.9 ps
+(clock to output of ``scan_out[8]`` at the typical corner, 1.8 ps at the slow
+and fast corners). On the views of run 15 the check took 51 s. A copy of the
+slow view with the clock to output of ``rd_i[0]`` scaled by 1.02 failed it by
+79.3 ps.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,7 +462,7 @@ What the views leave out
   ``test_mode`` held low, so they have no arcs from those two pins and no scan
   shift timing at 20 MHz. Scan timing at the chip takes the shift SDC.
 * Removal at the resets. ``rst_n`` and ``ring_rst_n`` have recovery arcs only.
-  The routed top asks 1.206 ns of removal at ``rst_n`` at the fast corner,
+  The routed top asks 1.031 ns of removal at ``rst_n`` at the fast corner,
   which the synchronizer makes harmless, since a release one cycle late only
   delays it.
 * Clock checks at the pins. Minimum pulse width and minimum period are not in
