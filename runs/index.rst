@@ -179,3 +179,21 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - 289,315
+   * - :doc:`19-release`
+     - slice
+     - whole build from an empty folder, release run, SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 395,104
+   * - :doc:`19-release`
+     - top
+     - whole build from an empty folder, release run, SIGNOFF PASS
+     - +0.114
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 285,855

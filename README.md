@@ -9,77 +9,79 @@ normalized volume out at two voxels per cycle. It also fetches the probe's
 switch maps for the multiplexer controller. The top level `cfs_top` holds four
 placed copies of the hardened partition `cfs_slice` and 18 SRAMs.
 
-![The routed top of run 18: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and table macros in the centre band](runs/cfs_top.png)
+![The routed top of run 19: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and the table macros in the centre band](runs/cfs_top.png)
 
-**Status: not signed off.** The signoff command passes both levels: the
-slice of run 14 (commit 1e13b6c) and the top of run 18, rebuilt around it at
-commit fcd0ad1 (setup +0.097 ns, hold +0.079 ns, 95.2 mW). Flat timing across
-both levels now passes too, at every corner in both modes (setup +0.117 ns at
-slow, hold +0.007 ns at fast). Run 15's top had passed sign-off on slice
-views that were written from an extraction without a process corner, whose
-clock-to-output read 0.72 to 0.87 ns short, and flat timing had missed setup
-by 0.814 ns there. The views are now written from the final extraction
-(commit 294aa62).
+**Status: not signed off.** Both levels were rebuilt from an empty build
+folder at commit 82c8cdb (run 19, the release run), and the signoff command
+passes every check of the design at both levels (release runs at commit
+2d6ff39, see Release below). The project's own checks all pass except one:
+the clock trunk rule, which wants every trunk net wholly on Metal4 and Metal5
+at double width and spacing outside its pin stubs. It stands at 98.55% of the
+trunk wiring in the slice (180 of 293 nets) and 99.21% in the top (99 of 156
+nets), where the detailed router reaches some trunk buffers' pins through
+short Metal2 and Metal3 jogs. Four attempts have not closed it (runs/19-release.rst),
+and it is the one row in [signoff/pending](signoff/pending).
 
-Three of the project's own checks still fail, so the design is not signed
-off. The slice of run 14 fails the clock-tree transition (0.505 ns against
-0.3 ns), and its clock spread of 0.93 ns keeps the skew across both levels at
-0.963 ns (against 0.6 ns). Both came from clock trunks that the router took
-round the inner bank row, for lack of room in the 40 um gap between the bank
-columns. With a 60 um gap (run 17, the slice flow of the current commit) the
-transition passes at 0.251 ns and the spread halves, but that slice's
-placement misses setup by 1.013 ns after its ECO rounds, so it does not sign
-off and the top has not been rebuilt on it. The trunk rule stands at 98.8% in
-the slice and 99.3% in the top, against 100%. The open items, with their
-figures, are in [signoff/pending](signoff/pending).
-
-Run 18 was made from a slice of an earlier commit, and its finish stage ran by
-hand on its first ECO round after the second stopped on a signal 11 (mended in
-commit 0603586). No `make signoff` from an empty build folder has been run on
-one commit, and no release has been made.
+Closed in run 19: the slice's clock-tree transition (0.217 ns at slow against
+0.3 ns, was 0.505 ns), the skew across both levels (0.542 ns at slow against
+0.6 ns, was 0.963 ns), flat timing in both modes at slow, typical and fast,
+and the slice's setup with the 60 um bank gap (+0.0079 ns, was -1.013 ns),
+which needed free sites beside each cell at placement. The slice's setup
+margin is thin.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput, committed voxels per cycle | at least 3.99 | 4.000 | bench `workload` |
-| Readout voxels per cycle | at least 1.99 | 2.000 | bench `workload` |
-| Bench runs passing | all | 12 of 12 | `signoff run --only bench`, both levels, at commit 7dce844 |
-| Bench from random initial values | every run, at least 50 seeds | 60 of 60 seeds, 720 runs | `make random-start` at commit 7dce844 |
-| Coverage, lines and branches | 90% | slice 100% and 100%, top 99.8% and 99.5% | runs 14 and 15 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 26 of 30, top 29 of 30; no port or register can show the five survivors (tests/mutants/survivors.rst) | runs 14 and 15, and at commit 7dce844 |
-| Slice cells | 16,000 planned | 16,617 at `CORR_STRIDE` = 3 | runs/14-slice-select-copies.rst |
-| Top cells | 12,000 planned | 10,953 | runs/10-top-signoff-on-slice.rst |
-| Slice utilization of the placeable area | 52% | 51.7% | runs/02-slice-placement.rst, floorplan check at 844f4d9 |
-| Top aspect ratio, channels | 1.3:1, at most 30 um | 1.299:1, 29.76 um | runs/10-top-signoff-on-slice.rst |
-| Slice setup slack, aged slow corner | 0 ns | +0.099 ns | runs/14-slice-select-copies.rst |
-| Slice hold slack, fast and typical corners | 0 ns | +0.007 ns, +0.119 ns | runs/14-slice-select-copies.rst |
-| Slice data transition, aged slow corner | 0.6 ns | none over | runs/14-slice-select-copies.rst |
-| Slice register clock-pin slew, typical | 150 ps | 43 ps | runs/14-slice-select-copies.rst |
-| Slice clock-tree transition, every corner | 0.3 ns | 0.505 ns slow, 5 pins over (run 14); 0.251 ns, none over (run 17) | runs/14-slice-select-copies.rst, runs/17-slice-bank-gap.rst |
-| Slice clock arrival at register and SRAM clock pins, slow | within 5.1 ns, 0.6 ns flat | 2.047 to 2.973 ns (run 14); 1.993 to 2.462 ns (run 17) | runs/17-slice-bank-gap.rst |
-| Clock trunks on Metal4/Metal5 at double rule | 100% | slice 98.2% (run 14), 98.8% (run 17); top 99.3% (run 18) | runs 14, 17 and 18 |
-| Slice power, static IR drop | 1.0% drop | 18.1 mW, 0.071% | runs/14-slice-select-copies.rst |
-| Slice DRC, LVS | clean | clean | runs/14-slice-select-copies.rst |
-| Slice antenna rules | no net over | none over | runs/14-slice-select-copies.rst |
-| Top setup slack, aged slow corner | 0 ns | +0.097 ns | runs/18-top-corrected-views.rst |
-| Top hold slack, fast and typical corners | 0 ns | +0.079 ns, +0.167 ns | runs/18-top-corrected-views.rst |
-| Top data transition, aged slow corner | 0.6 ns | none over | runs/18-top-corrected-views.rst |
-| Top register clock-pin slew, typical | 150 ps | 78 ps | runs/18-top-corrected-views.rst |
-| Top clock-tree transition, every corner | 0.3 ns | none over | runs/18-top-corrected-views.rst |
-| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.901 ns; skew 0.963 ns slow, 0.744 ns typical, 0.611 ns fast | runs/18-top-corrected-views.rst |
-| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.117 ns, hold +0.007 ns | runs/18-top-corrected-views.rst |
-| Top gate-level simulation | every test, every seed | 24 of 24 | runs/18-top-corrected-views.rst |
-| Top power, static IR drop | 1.0% drop | 95.2 mW, 0.090% | runs/18-top-corrected-views.rst |
-| Top DRC, LVS | clean | clean | runs/18-top-corrected-views.rst |
+All figures are from run 19 (runs/19-release.rst): the build of commit
+82c8cdb, the signoff command's runs on it, our own checks, and the bench at
+the same commit.
 
-Figures come from the runs named beside them: runs 07 and earlier were built
-from commit c886308 and before, run 08 from commit 6341f9d, run 10 from the
-commit that adds its record, run 12 from commit f69825d (the RTL of commit
-a203d59), run 13 from the same commit, run 14 from commit 1e13b6c (the RTL of commit
-7f87073), run 15 from the same commit, run 16 from the ECO of commit bedbe5e less its rebuffering pass (as in
-commit fcd0ad1) on run 14's routed slice, run 17 from
-commit 294aa62 (its ECO rounds also from commit fcd0ad1), run 18 from commit fcd0ad1 on run 14's slice.
+| Target | Specification | Measured |
+|---|---|---|
+| Throughput, committed voxels per cycle | at least 3.99 | 4.000 (bench `workload`) |
+| Readout voxels per cycle | at least 1.99 | 2.000 (bench `workload`) |
+| Bench runs passing | all | 12 of 12 at both levels |
+| Bench from random initial values | every run, at least 50 seeds | 60 of 60 seeds, 720 runs |
+| Coverage, lines and branches | 90% | slice 100% and 100%, top 99.8% and 99.5% |
+| Mutants caught | 26 of 30, 14 of 20 | slice 26 of 30, top 29 of 30; no port or register can show the five survivors (tests/mutants/survivors.rst) |
+| Slice cells | 16,000 planned | 16,617 at `CORR_STRIDE` = 3 |
+| Top cells | 12,000 planned | 10,953 |
+| Slice die area | at most 1,420,000 um2 | 1,403,747 um2 |
+| Top die area | at most 9,070,000 um2 | 8,973,330 um2 |
+| Top aspect ratio, channels | 1.3:1, at most 30 um | 1.3002:1, 29.76 um |
+| Slice setup slack, aged slow corner | 0 ns | +0.0079 ns |
+| Slice hold slack, every corner | 0 ns | +0.0275 ns (fast) |
+| Slice data transition, aged slow corner | 0.6 ns | 0.529 ns worst |
+| Slice register clock-pin slew, typical | 150 ps | 34 ps |
+| Slice clock-tree transition, every corner, both modes | 0.3 ns | 0.217 ns (slow) |
+| Top setup slack, aged slow corner | 0 ns | +0.114 ns |
+| Top hold slack, every corner | 0 ns | +0.073 ns (fast) |
+| Top register clock-pin slew, typical | 150 ps | 78 ps |
+| Top clock-tree transition, every corner, both modes | 0.3 ns | 0.231 ns (slow) |
+| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.450 ns; skew 0.542 ns slow, 0.349 ns typical, 0.271 ns fast |
+| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.008 ns, hold +0.027 ns |
+| Clock trunks on Metal4/Metal5 at double rule | 100% | slice 98.55%, top 99.21% (open) |
+| Scan shift through every chain | every chain | slice 4 of 4, top 20 of 20 |
+| Slice power, static IR drop | 1.0% drop | 18.7 mW, 0.133% |
+| Top power, static IR drop | 1.0% drop | 97.7 mW, 0.093% |
+| Gate-level simulation | every test, every seed | slice and top, every test from four start states |
+| DRC, LVS, antennas, both levels | clean | clean |
+| Top views against the routed top | within 20 ps | 1.9 ps worst, every corner |
+
+## Release
+
+Release 1.0 is built from commit 82c8cdb (run 19), with its sign-off records
+at commit 2d6ff39. No file that a build stage reads changed between the two.
+The design is not signed off, because the trunk rule fails at both levels
+(see Status). `signoff run --release` on run 19's build, at commit 2d6ff39:
+
+    SIGNOFF PASS cfs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+`make release` ran the same release runs, our own checks (all pass but the
+trunk rule), every bench run from random initial values on 60 seeds (720 of
+720 pass), and `make handoff` with its view check (every corner within 20 ps,
+worst 1.9 ps). The record of the run is runs/19-release.rst.
+
 
 ## RTL freeze
 
@@ -118,6 +120,7 @@ took 13 minutes from a fresh clone on this machine (`.ci/run` at commit 44cbcbf)
 | `make cfs_slice-eco`, `make cfs_top-eco` | each level routed, then repaired against extracted parasitics and rerouted |
 | `make cfs_slice-final`, `make cfs_top-final` | each level to its final database and GDS |
 | `make signoff` | both levels to GDS, the `signoff` command on each, then `make checks` |
+| `make release` | `make signoff` with the signoff command's release bars, then `make handoff` and its view check |
 | `make slice-views` | the slice's abstract LEF and Liberty at each corner |
 | `make checks` | the project's own checks: clock slew, trunks, flat latency and timing, scan shift, four-state reset check |
 | `make model-test` | the reference model's self-test |
