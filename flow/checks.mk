@@ -43,9 +43,11 @@ cfs_top-trunks: $(TOP_FINAL)
 flat-clock-latency:
 	@mkdir -p $(FLAT)
 	status=0; \
-	for corner in slow typ fast; do \
-	  CORNER=$$corner CHECK_WORK=$(FLAT) $(STA) scripts/clock_latency_flat.tcl 2>&1 \
-	    | tee $(FLAT)/clock_latency_$$corner.log || status=1; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    MODE=$$mode CORNER=$$corner CHECK_WORK=$(FLAT) $(STA) scripts/clock_latency_flat.tcl 2>&1 \
+	      | tee $(FLAT)/clock_latency_$${mode}_$$corner.log || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

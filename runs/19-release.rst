@@ -100,6 +100,11 @@ Our own checks, in the same target:
    trunks, cfs_slice: 98.55% of the rest on Metal4 and Metal5, 180 of 293 compliant   FAIL
    trunks, cfs_top: 99.21% of the rest on Metal4 and Metal5, 99 of 156 compliant      FAIL
 
+The flat latency check timed the functional mode only. Run again in both modes
+on run 19's build (commit that adds this paragraph), the shift mode gives the
+same arrivals as the functional one at every corner (skew 0.542, 0.349 and
+0.271 ns, latest 3.450, 2.228 and 1.571 ns).
+
 The top's floorplan check passed on the final top. ``make handoff`` and
 ``make handoff-view-check`` then wrote every view and compared the top's views
 with its routed timing: 1,344 figures within 20 ps at each corner, worst

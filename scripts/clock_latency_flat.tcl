@@ -1,12 +1,13 @@
 # Insertion delay and skew from the top's clk port to every flop and SRAM clock pin, flat across both levels
 
 set work $::env(CHECK_WORK)
+set mode $::env(MODE)
 file mkdir $work
 source scripts/flat_link.tcl
 
 # Constraints with the built trees, and early and late paths apart with reconvergence pessimism removed
 set ::clock_tree_built 1
-read_sdc constraints/cfs_top_func.sdc
+read_sdc constraints/cfs_top_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
@@ -48,7 +49,7 @@ foreach entry $latencies {
 set mean [expr {$sum / [llength $latencies]}]
 set skew [expr {$latest - $earliest}]
 
-set report [open $work/clock_latency_$corner.rpt w]
+set report [open $work/clock_latency_${mode}_$corner.rpt w]
 foreach entry $latencies {
   puts $report [format "%8.3f %s" {*}$entry]
 }
@@ -57,8 +58,8 @@ close $report
 # Against the specification's limits
 set latency_limit 5.1
 set skew_limit 0.6
-puts [format "clock latency flat, %s: %d sinks (%d on SRAMs), mean %.3f ns" $corner [llength $latencies] $macro_pins \
-  $mean]
+puts [format "clock latency flat, %s %s: %d sinks (%d on SRAMs), mean %.3f ns" $mode $corner [llength $latencies] \
+  $macro_pins $mean]
 puts [format "  latest   %.3f ns at %s (limit %.1f)" $latest $latest_pin $latency_limit]
 puts [format "  earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "  skew     %.3f ns (limit %.1f)" $skew $skew_limit]
@@ -76,6 +77,6 @@ if {$skew > $skew_limit} {
   lappend failures [format "skew %.3f ns over %.1f ns" $skew $skew_limit]
 }
 if {[llength $failures]} {
-  error "clock latency flat, $corner: [join $failures {, }]"
+  error "clock latency flat, $mode $corner: [join $failures {, }]"
 }
-puts "clock latency flat, $corner: PASS"
+puts "clock latency flat, $mode $corner: PASS"
