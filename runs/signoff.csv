@@ -2,15 +2,15 @@ name,figure,value
 cfs_slice,bench_cycles,75010
 cfs_slice,bench_readout_voxels_per_cycle,2
 cfs_slice,bench_voxels_per_cycle,4
-cfs_slice,cell_area_um2,390323
+cfs_slice,cell_area_um2,395104
 cfs_slice,core_area_um2,1.36263e+06
 cfs_slice,die_area_um2,1.40375e+06
 cfs_slice,excepted_endpoints,0
 cfs_slice,exceptions,4
-cfs_slice,hold_slack_ns,0.006694
+cfs_slice,hold_slack_ns,0.027489
 cfs_slice,period_ns,8.7
 cfs_slice,power_mw,18.7394
-cfs_slice,setup_slack_ns,0.099475
+cfs_slice,setup_slack_ns,0.007888
 cfs_slice,synth_cells,16617
 cfs_slice,timed_endpoints,11478
 cfs_slice,wire_length_um,1.24899e+06
@@ -22,11 +22,11 @@ cfs_top,core_area_um2,8.7143e+06
 cfs_top,die_area_um2,8.97333e+06
 cfs_top,excepted_endpoints,344
 cfs_top,exceptions,20
-cfs_top,hold_slack_ns,0.039776
+cfs_top,hold_slack_ns,0.072565
 cfs_top,max_delays_ns,58.7
 cfs_top,period_ns,8.7
 cfs_top,power_mw,97.6885
-cfs_top,setup_slack_ns,0.04241
+cfs_top,setup_slack_ns,0.113525
 cfs_top,synth_cells,10953
 cfs_top,timed_endpoints,9288
-cfs_top,wire_length_um,1.7752e+06
+cfs_top,wire_length_um,1.77667e+06
