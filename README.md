@@ -82,7 +82,6 @@ trunk rule), every bench run from random initial values on 60 seeds (720 of
 720 pass), and `make handoff` with its view check (every corner within 20 ps,
 worst 1.9 ps). The record of the run is runs/19-release.rst.
 
-
 ## RTL freeze
 
 The RTL is frozen at commit 0f4350e. A later RTL change needs a reason from a
