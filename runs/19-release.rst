@@ -189,6 +189,19 @@ so the two release runs were repeated with it:
    SIGNOFF PASS cfs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS cfs_top: 31 passed; not applicable: frozen, rebuilt, faults
 
+Last, ``make signoff`` ran once more at commit 444e2d4, with the records of
+run 19 in place, on the same build folder. Make found no stage out of date, so
+the build was run 19's. It took 60 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfs_top: 31 passed; not applicable: frozen, rebuilt, faults
+   random start: 720 of 720 runs pass over 60 seeds
+
+Every own check passed again but the two trunk checks, the flat latency check
+now in both modes.
+
 Not checked: the kit's extra DRC rules, which the signoff command leaves out
 of a release of over 10,000 cells, and the stricter antenna deck of the kit's
 notes, which was not run on either GDS.

@@ -80,7 +80,10 @@ The design is not signed off, because the trunk rule fails at both levels
 `make release` ran the same release runs, our own checks (all pass but the
 trunk rule), every bench run from random initial values on 60 seeds (720 of
 720 pass), and `make handoff` with its view check (every corner within 20 ps,
-worst 1.9 ps). The record of the run is runs/19-release.rst.
+worst 1.9 ps). At commit 444e2d4, with run 19's records in place, `make
+signoff` on the same build folder found no stage out of date and gave SIGNOFF
+PASS at both levels, with every own check passing but the trunk rule. The
+record of the run is runs/19-release.rst.
 
 ## RTL freeze
 
