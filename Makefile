@@ -46,6 +46,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Detailed routing with the clock trunks routed first and held as fixed wiring, at both levels
+ROUTE_FLOW := flow/trunks.tcl flow/route_detail.tcl flow/route_nets.tcl
+ECO_FLOW := flow/trunks.tcl flow/route_nets.tcl
+
 # Stitch slice
 S := build/cfs_slice
 SLICE_FLOW := flow/common.tcl flow/cfs_slice/settings.tcl
@@ -96,7 +100,7 @@ $(S)/cts/4_1_cts.odb: $(S)/cts.key | $(S)/place/3_2_placed.odb
 ROUTE_CORES ?= 6
 
 $(S)/route.key: $(S)/cts.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/clock_nets.tcl flow/route.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/clock_nets.tcl flow/route.tcl $(ROUTE_FLOW) $(SLICE_SDC))
 
 $(S)/route/5_2_route.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/route/5_2_route.odb: $(S)/route.key | $(S)/cts/4_1_cts.odb
@@ -104,7 +108,7 @@ $(S)/route/5_2_route.odb: $(S)/route.key | $(S)/cts/4_1_cts.odb
 
 # ECO on the routed slice against extracted parasitics, with its own detailed route
 $(S)/eco.key: $(S)/route.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(ECO_FLOW) $(SLICE_SDC))
 
 $(S)/eco/5_3_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/eco/5_3_eco.odb: $(S)/eco.key | $(S)/route/5_2_route.odb
@@ -112,7 +116,7 @@ $(S)/eco/5_3_eco.odb: $(S)/eco.key | $(S)/route/5_2_route.odb
 
 # A second round repairs what the new routes of the first one break, and keeps a clean database as it is
 $(S)/eco2.key: $(S)/eco.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(ECO_FLOW) $(SLICE_SDC))
 
 $(S)/eco/5_4_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/eco/5_4_eco.odb: $(S)/eco2.key | $(S)/eco/5_3_eco.odb
@@ -121,7 +125,7 @@ $(S)/eco/5_4_eco.odb: $(S)/eco2.key | $(S)/eco/5_3_eco.odb
 # A third round for what the second one's routes break; on the rebuilt slice of run 12 each round's sizing met
 # timing on its estimates and the new routes of the long nets between the bank rows then missed again
 $(S)/eco3.key: $(S)/eco2.key FORCE
-	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(SLICE_SDC))
+	$(call key,$< $(SLICE_FLOW) flow/eco.tcl $(ECO_FLOW) $(SLICE_SDC))
 
 $(S)/eco/5_5_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(S)/eco/5_5_eco.odb: $(S)/eco3.key | $(S)/eco/5_4_eco.odb

@@ -206,64 +206,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Global routes for the named nets alone, in name order, with the wires of the other nets as obstructions and
-# their guides kept. The incremental global route takes its nets in the order of their addresses in memory, which
-# changes from run to run: two runs of the first round with the same placement got different guides for 581 nets
-# from it. The nets are routed in a session of their own and their guides copied back, because the router keeps
-# the list of nets that it was given for every later call, and the diode repair then stops on a signal 11.
-proc route_nets {names args} {
-  global block eco threads signal_layers trunk_layers layer_adjustments
-  if {![llength $names]} return
-  set stem $eco/route_nets
-  write_db $stem.odb
-  set channel [open $stem.tcl w]
-  foreach name {signal_layers trunk_layers layer_adjustments} {
-    puts $channel [list set $name [set $name]]
-  }
-  puts $channel [list set names [lsort $names]]
-  puts $channel [list set arguments $args]
-  puts $channel [list set stem $stem]
-  puts $channel {
-read_db $stem.odb
-set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach name $names {
-  grt::add_net_to_route [$block findNet $name]
-}
-global_route {*}$arguments
-set channel [open $stem.guides w]
-foreach name $names {
-  foreach guide [[$block findNet $name] getGuides] {
-    set box [$guide getBox]
-    puts $channel [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
-      [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-}
-close $channel
-}
-  close $channel
-  file delete $stem.guides
-  exec openroad -no_init -threads $threads -exit $stem.tcl >@ stdout 2>@ stderr
-
-  set tech [ord::get_db_tech]
-  foreach name $names {
-    [$block findNet $name] clearGuides
-  }
-  set channel [open $stem.guides]
-  foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    lassign $line name layer via x0 y0 x1 y1 congested term jumper
-    set guide [odb::dbGuide_create [$block findNet $name] [$tech findLayer $layer] [$tech findLayer $via] \
-      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $term
-    $guide setIsJumper $jumper
-  }
-  close $channel
-  file delete $stem.odb $stem.tcl $stem.guides
-}
+source flow/route_nets.tcl
+set route_work $eco
 
 # Clock nets stay as they are. Their registers keep their masters too, so that no clock pin changes.
 set held {}
@@ -590,18 +534,13 @@ utl::info FLW 94 "[dict size $touched] nets changed, $rewired of them unrouted"
 # route stage allows the same, and the round fails on any violation that the detailed route leaves.
 route_nets [dict keys $touched] -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
 
-# The router misreads the wires of the clock trunks' non-default rule in a database that it did not route in the
-# same session. It then finds hundreds of spacing violations on them and writes them back with segments missing,
-# which leaves the trunks open. The trunks are unrouted as well and routed again from their guides. They lose their
-# wires only after the global routes above, which count those wires as obstructions.
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunks
-  }
-}
-utl::info FLW 98 "$trunks clock trunks unrouted"
+# The router reads a net's wiring back without its non-default rule, at the default width, so in a database that
+# it did not route in the same session it finds hundreds of spacing violations on the clock trunks and writes them
+# back with segments missing. The trunks are held as fixed wiring of their true shapes for every detailed route of
+# this session, and become ordinary wiring again after the last one (flow/trunks.tcl). They stay as the route stage
+# left them.
+source flow/trunks.tcl
+set fixed_trunks [hold_trunks]
 
 # Detailed route. A pin that the router finds without an access point (DRT-1231) stops it, even on a net that
 # the ECO did not touch. Unrouting that pin's net as well and routing again has cleared it.
@@ -794,6 +733,7 @@ if {[check_antennas]} {
     route_and_mend
   }
 }
+release_trunks $fixed_trunks
 set antennas [check_antennas -report_file $reports/antennas_eco.rpt]
 
 set violations 0

@@ -82,31 +82,7 @@ report_worst_slack -min
 report_tns -min
 save_stage [file join [file dirname $::env(STAGE_OUTPUT)] 5_1_global_route.odb]
 
-# Detailed route, with more threads where they are given
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
-}
-set route_arguments [list -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_arguments
-
-# Diodes for what the detailed routes still break, each round followed by another detailed route
-set round 0
-while {[check_antennas] && $round < $antenna_rounds} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin -allow_congestion
-  global_connect
-  detailed_route {*}$route_arguments
-  incr round
-}
-check_antennas -report_file $reports/antennas_detailed.rpt
-
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-if {$violations} {
-  utl::warn FLW 61 "detailed route leaves $violations violations, listed in $reports/route_drc.rpt"
-}
-
-save_stage $::env(STAGE_OUTPUT)
+# Detailed route in two sessions: the clock trunks alone in this one, then every other net in one of its own,
+# which writes the stage's database (flow/trunks.tcl)
+source flow/trunks.tcl
+route_in_two_sessions $reports

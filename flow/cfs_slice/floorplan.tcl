@@ -104,7 +104,10 @@ foreach y [list $inner_y $outer_y] {
 }
 
 # Ports, grouped by interface along the east end of the south edge, alternating between two layers. From west to
-# east: scan and test, clock and reset, then the data interfaces with the distributor's beat nearest the corner.
+# east: scan and test, clock and reset, then the data interfaces with the distributor's beat nearest the corner. The
+# clock pin is on the trunk layer, so that its trunk leaves the pin on Metal4 with no via stack, and the pins on
+# either side of it are on Metal2: a neighbour on Metal4 at the port pitch would break the trunk's double spacing.
+# Only the layers differ from an alternation, not the places.
 set groups {scan_* test_mode clk rst_n sts_* coh_* rd_* cfg_* vox_*}
 set ports {}
 foreach pattern $groups {
@@ -121,12 +124,20 @@ foreach pattern $groups {
 set x [expr {floor(($die_width - $port_corner - [llength $ports] * $port_pitch) / $site_width) * $site_width}]
 set y [expr {[lindex $port_size 1] / 2}]
 set index 0
+set clock_index [lsearch -exact $ports clk]
 foreach port $ports {
   set layer [lindex $port_layers [expr {$index % [llength $port_layers]}]]
+  if {$index == $clock_index} {
+    set layer $clock_port_layer
+  } elseif {abs($index - $clock_index) == 1} {
+    set layer $clock_neighbour_layer
+  }
   place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $port_size -force_to_die_boundary
   set x [expr {$x + $port_pitch}]
   incr index
 }
 utl::info FLW 14 "[llength $ports] ports on the south edge"
+# The abstract marks the clock pin as a clock
+[[ord::get_db_block] findBTerm clk] setSigType CLOCK
 
 save_stage $::env(STAGE_OUTPUT)

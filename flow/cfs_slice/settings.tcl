@@ -23,6 +23,8 @@ set channel_cells 60.0
 
 # Ports on the south edge, ending this far from its east end
 set port_layers {Metal2 Metal4}
+set clock_port_layer Metal4
+set clock_neighbour_layer Metal2
 set port_pitch 0.48
 set port_corner 30.0
 set port_size {0.20 1.00}
@@ -35,6 +37,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
+# Further arguments of the antenna repair after detailed routing
+set antenna_repair_arguments {-allow_congestion}
 set route_iterations 64
 set route_slew_margin 50
 set route_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}

@@ -94,7 +94,7 @@ $(T)/cts/4_1_cts.odb: $(T)/cts.key | $(T)/place/3_2_placed.odb $(SLICE_CLOCK)
 
 # Routing, with up to ROUTE_CORES threads in detailed routing
 $(T)/route.key: $(T)/cts.key FORCE
-	$(call key,$< $(TOP_FLOW) flow/cfs_top/route.tcl flow/cfs_top/channel_chains.tcl $(TOP_SDC))
+	$(call key,$< $(TOP_FLOW) flow/cfs_top/route.tcl flow/cfs_top/channel_chains.tcl $(ROUTE_FLOW) $(TOP_SDC))
 
 $(T)/route/5_2_route.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(T)/route/5_2_route.odb: $(T)/route.key | $(T)/cts/4_1_cts.odb
@@ -102,7 +102,7 @@ $(T)/route/5_2_route.odb: $(T)/route.key | $(T)/cts/4_1_cts.odb
 
 # ECO on the routed top against extracted parasitics, with its own detailed route
 $(T)/eco.key: $(T)/route.key FORCE
-	$(call key,$< $(TOP_FLOW) flow/eco.tcl $(TOP_SDC))
+	$(call key,$< $(TOP_FLOW) flow/eco.tcl $(ECO_FLOW) $(TOP_SDC))
 
 $(T)/eco/5_3_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(T)/eco/5_3_eco.odb: $(T)/eco.key | $(T)/route/5_2_route.odb
@@ -110,7 +110,7 @@ $(T)/eco/5_3_eco.odb: $(T)/eco.key | $(T)/route/5_2_route.odb
 
 # A second round repairs what the new routes of the first one break, and keeps a clean database as it is
 $(T)/eco2.key: $(T)/eco.key FORCE
-	$(call key,$< $(TOP_FLOW) flow/eco.tcl $(TOP_SDC))
+	$(call key,$< $(TOP_FLOW) flow/eco.tcl $(ECO_FLOW) $(TOP_SDC))
 
 $(T)/eco/5_4_eco.odb: export ROUTE_THREADS = $(ROUTE_CORES)
 $(T)/eco/5_4_eco.odb: $(T)/eco2.key | $(T)/eco/5_3_eco.odb

@@ -60,6 +60,8 @@ set route_cap_margin 30
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
+# Further arguments of the antenna repair after detailed routing
+set antenna_repair_arguments {}
 set route_iterations 64
 
 # Finish: fill cells only, no decap

@@ -1,0 +1,252 @@
+# Clock trunks routed ahead of every other net and held as fixed wiring while the rest is routed
+#
+# The trunk layers bind only the global router: given the trunks together with every other net, the detailed router
+# reached about 40% of the trunk pins through Metal2 and Metal3 jogs, and ran trunk segments on Metal2 beside the
+# bank rows. Routed alone, on Metal4 and Metal5 with Metal3 as the lowest layer of their pin access, the trunks come
+# out wholly on the trunk layers. The router then has to route the other nets without moving them. It reads a
+# net's wiring back without its non-default rule, at the default width, and it keeps its state from one call to the
+# next in a session, so the trunks are held as special wiring of their true shapes, which it never reroutes, while
+# the other nets are routed, and become ordinary wiring again with their rule afterwards.
+
+# The trunk layers by name, from a range such as Metal4-Metal5
+proc trunk_layer_names {} {
+  global trunk_layers
+  lassign [split $trunk_layers -] first last
+  set names {}
+  set inside 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq $first} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend names [$layer getName]
+    }
+    if {[$layer getName] eq $last} break
+  }
+  if {[lindex $names end] ne $last} {
+    utl::error FLW 116 "no routing layers $trunk_layers"
+  }
+  return $names
+}
+
+# The ruled clock nets, which the route stage gave the trunk rule
+proc trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# A net's global routing guides are taken off and given back, so that the detailed router leaves the net alone
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  return $guides
+}
+proc give_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested term jumper
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    if {$term} {
+      $new setIsConnectedToTerm 1
+    }
+    if {$jumper} {
+      $new setIsJumper 1
+    }
+  }
+}
+
+# Detailed route of the trunks alone. Every other net's guides are held back, so the router leaves those nets
+# unrouted, and are given back afterwards. This is the session's first detailed route.
+proc route_trunks_alone {arguments} {
+  global signal_layers trunk_layers
+  set block [ord::get_db_block]
+  set trunks [trunk_nets]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
+    set guides [take_guides $net]
+    if {[llength $guides]} {
+      dict set held $net $guides
+    }
+  }
+  utl::info FLW 110 "[llength $trunks] clock trunks routed alone, the guides of [dict size $held] other nets held back"
+  set_routing_layers -signal $trunk_layers -clock $trunk_layers
+  detailed_route {*}$arguments -via_access_layer Metal3
+  dict for {net guides} $held {
+    give_guides $net $guides
+  }
+  set_routing_layers -signal $signal_layers -clock $trunk_layers
+  set unrouted {}
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 111 "[llength $unrouted] clock trunks not routed alone: [lrange $unrouted 0 4]"
+  }
+}
+
+# Trunks that the router left in a violation lose their wiring, so that they are routed again with the other nets
+# and not held; each is then an ordinary trunk, which the trunk check may fail. Returns their names.
+proc unroute_trunk_violations {report} {
+  set block [ord::get_db_block]
+  set names {}
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach {match source} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $source]
+          if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $source ni $names} {
+            lappend names $source
+          }
+        }
+      }
+    }
+    close $channel
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 115 "clock trunk $name left in a violation when routed alone, so it is routed with the other nets"
+  }
+  return $names
+}
+
+# The route stage's detailed route in two sessions. This session's first detailed route takes the trunks alone;
+# a session of its own then routes every other net with the trunks held, runs the antenna rounds, and writes the
+# stage's database (flow/route_detail.tcl).
+proc route_in_two_sessions {reports} {
+  global route_iterations
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+  }
+  set trunk_drc $reports/route_trunks_drc.rpt
+  file delete $trunk_drc
+  route_trunks_alone [list -output_drc $trunk_drc -droute_end_iter $route_iterations -verbose 1]
+  unroute_trunk_violations $trunk_drc
+  set trunks_db [file join [file dirname $::env(STAGE_OUTPUT)] 5_1_trunks.odb]
+  save_stage $trunks_db
+  set ::env(STAGE_INPUT) $trunks_db
+  exec openroad -no_init -threads [ord::thread_count] -exit flow/route_detail.tcl >@ stdout 2>@ stderr
+}
+
+# Each routed trunk gets special wiring of the same shapes, wires at their drawn width and vias at their origins,
+# and is marked special, which the detailed router reads as fixed wiring and leaves alone. Its own wiring is
+# detached from it, since the router destroys the wiring of a special net as it writes its results, and its guides
+# are held back, since the router stops on the guides of a special net (DRT-0218). The router keeps other nets at
+# a layer's own spacing from fixed wiring, not at the rule's, so on the trunk layers each wire is held wider by the
+# difference on either side, which keeps the rule's double spacing. Returns the held nets with their guides and
+# wiring.
+proc hold_trunks {} {
+  global trunk_layers
+  set tech [ord::get_db_tech]
+  set widen {}
+  foreach name [trunk_layer_names] {
+    set layer [$tech findLayer $name]
+    set rule_spacing 0
+    foreach net [trunk_nets] {
+      set rule [[$net getNonDefaultRule] getLayerRule $layer]
+      if {$rule ne "NULL"} {
+        set rule_spacing [expr {max($rule_spacing, [$rule getSpacing])}]
+      }
+    }
+    dict set widen $name [expr {max(0, $rule_spacing - [$layer getSpacing])}]
+  }
+  set held {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [trunk_nets] {
+    if {[$net getWire] eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set point [$shape cget -point]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          set layer [$box getTechLayer]
+          # 1 horizontal, 2 vertical: the long side, or the layer's direction for a square
+          set dx [expr {[$box xMax] - [$box xMin]}]
+          set dy [expr {[$box yMax] - [$box yMin]}]
+          set direction [expr {$dx > $dy ? 1 : $dy > $dx ? 2 : [$layer getDirection] eq "HORIZONTAL" ? 1 : 2}]
+          set d [expr {[dict exists $widen [$layer getName]] ? [dict get $widen [$layer getName]] : 0}]
+          odb::dbSBox_create $swire $layer [expr {[$box xMin] - $d}] [expr {[$box yMin] - $d}] \
+            [expr {[$box xMax] + $d}] [expr {[$box yMax] + $d}] STRIPE $direction
+        }
+      }
+    }
+    $net setSpecial
+    set wire [$net getWire]
+    $wire detach
+    dict set held $net [list [take_guides $net] $wire]
+  }
+  # The router reuses the access points that the database holds for each pin, and with pins on special nets among
+  # them it stopped on a signal 11 as it wrote them back (in dbITerm::setAccessPoint). With the access points
+  # cleared, it finds them all again and writes them back whole.
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+    foreach term [$inst getITerms] {
+      $term clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 112 "[dict size $held] clock trunks held as fixed wiring, widened by\
+    [join [lmap {name d} $widen {format "%s %.2f um" $name [expr {$d / double([[ord::get_db_block] getDbUnitsPerMicron])}]}] ", "]"
+  return $held
+}
+
+# The held trunks become ordinary nets again, with their own wiring and rule. The router must have left that wiring
+# as it was.
+proc release_trunks {held} {
+  set changed {}
+  dict for {net kept} $held {
+    lassign $kept guides wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend changed [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+    give_guides $net $guides
+  }
+  if {[llength $changed]} {
+    utl::error FLW 113 "the router wired [llength $changed] held clock trunks: [lrange $changed 0 4]"
+  }
+  utl::info FLW 114 "[dict size $held] clock trunks released"
+}
