@@ -127,6 +127,43 @@ proc unroute_trunk_violations {report} {
   return $names
 }
 
+# The patches that the router adds to a net's wiring (RECT in DEF, where a via's pad would break the minimum area
+# rule), by net name: a list of layer and box each. The wire path iterator leaves them out, and odb gives no other
+# way to read them, so they are read from a DEF of the block.
+proc wire_patches {names folder} {
+  set def [file join $folder trunk_patches.def]
+  write_def $def
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  # A layer and the point that the patch's offsets start from, then the offsets
+  set pattern {(?:ROUTED|FIXED|NEW)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+|MASK\s+\d+\s+)*}
+  append pattern {\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)}
+  set patches {}
+  set channel [open $def]
+  set inside 0
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+      set net [expr {[dict exists $wanted $name] ? $name : ""}]
+    }
+    if {$net eq "" || ![string match *RECT* $line]} continue
+    if {![regexp $pattern $line -> layer x y x1 y1 x2 y2]} {
+      utl::error FLW 117 "unparsed patch in $def: $line"
+    }
+    dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  close $channel
+  file delete $def
+  return $patches
+}
+
 # The route stage's detailed route in two sessions. This session's first detailed route takes the trunks alone;
 # a session of its own then routes every other net with the trunks held, runs the antenna rounds, and writes the
 # stage's database (flow/route_detail.tcl).
@@ -145,13 +182,13 @@ proc route_in_two_sessions {reports} {
   exec openroad -no_init -threads [ord::thread_count] -exit flow/route_detail.tcl >@ stdout 2>@ stderr
 }
 
-# Each routed trunk gets special wiring of the same shapes, wires at their drawn width and vias at their origins,
-# and is marked special, which the detailed router reads as fixed wiring and leaves alone. Its own wiring is
-# detached from it, since the router destroys the wiring of a special net as it writes its results, and its guides
-# are held back, since the router stops on the guides of a special net (DRT-0218). The router keeps other nets at
-# a layer's own spacing from fixed wiring, not at the rule's, so on the trunk layers each wire is held wider by the
-# difference on either side, which keeps the rule's double spacing. Returns the held nets with their guides and
-# wiring.
+# Each routed trunk gets special wiring of the same shapes, wires at their drawn width, vias at their origins and
+# the router's patches, and is marked special, which the detailed router reads as fixed wiring and leaves alone. Its
+# own wiring is detached from it, since the router destroys the wiring of a special net as it writes its results,
+# and its guides are held back, since the router stops on the guides of a special net (DRT-0218). The router keeps
+# other nets at a layer's own spacing from fixed wiring, not at the rule's, so on the trunk layers each wire is held
+# wider by the difference on either side, which keeps the rule's double spacing. Returns the held nets with their
+# guides and wiring.
 proc hold_trunks {} {
   global trunk_layers
   set tech [ord::get_db_tech]
@@ -167,7 +204,10 @@ proc hold_trunks {} {
     }
     dict set widen $name [expr {max(0, $rule_spacing - [$layer getSpacing])}]
   }
+  set names [lmap net [trunk_nets] {$net getName}]
+  set patches [wire_patches $names [file dirname $::env(STAGE_OUTPUT)]]
   set held {}
+  set patched 0
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   foreach net [trunk_nets] {
@@ -197,6 +237,18 @@ proc hold_trunks {} {
         }
       }
     }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        set d [expr {[dict exists $widen $name] ? [dict get $widen $name] : 0}]
+        set direction [expr {$x2 - $x1 > $y2 - $y1 ? 1 : $y2 - $y1 > $x2 - $x1 ? 2 \
+          : [$layer getDirection] eq "HORIZONTAL" ? 1 : 2}]
+        odb::dbSBox_create $swire $layer [expr {$x1 - $d}] [expr {$y1 - $d}] [expr {$x2 + $d}] [expr {$y2 + $d}] \
+          STRIPE $direction
+        incr patched
+      }
+    }
     $net setSpecial
     set wire [$net getWire]
     $wire detach
@@ -223,8 +275,9 @@ proc hold_trunks {} {
       }
     }
   }
-  utl::info FLW 112 "[dict size $held] clock trunks held as fixed wiring, widened by\
-    [join [lmap {name d} $widen {format "%s %.2f um" $name [expr {$d / double([[ord::get_db_block] getDbUnitsPerMicron])}]}] ", "]"
+  set dbu [$block getDbUnitsPerMicron]
+  set widths [join [lmap {name d} $widen {format "%s %.2f um" $name [expr {double($d) / $dbu}]}] ", "]
+  utl::info FLW 112 "[dict size $held] clock trunks held as fixed wiring with $patched patches, widened by $widths"
   return $held
 }
 

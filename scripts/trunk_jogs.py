@@ -234,7 +234,7 @@ for r in records[:10]:
                 if gap(f, b) == 0:
                     cells.append([list(b), inst.getName() == t["inst"]])
             windows.append(dict(net=r["name"], pin=f"{t['inst']}/{t['pin']}", window=list(f), dbu=dbu,
-                                access=[x, y], shapes=[list(s) for s in {tuple(map(str, s)): s for s in shapes}.values()],
+                                access=[x, y], shapes=[list(s) for s in {str(s): s for s in shapes}.values()],
                                 cells=cells))
 say()
 say("pins served by a jog, by what stands at their access point in the final layout (a pin may count more than once):")
