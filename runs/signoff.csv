@@ -2,18 +2,18 @@ name,figure,value
 cfs_slice,bench_cycles,75010
 cfs_slice,bench_readout_voxels_per_cycle,2
 cfs_slice,bench_voxels_per_cycle,4
-cfs_slice,cell_area_um2,395104
+cfs_slice,cell_area_um2,395106
 cfs_slice,core_area_um2,1.36263e+06
 cfs_slice,die_area_um2,1.40375e+06
 cfs_slice,excepted_endpoints,0
 cfs_slice,exceptions,4
-cfs_slice,hold_slack_ns,0.027489
+cfs_slice,hold_slack_ns,0.032444
 cfs_slice,period_ns,8.7
-cfs_slice,power_mw,18.7394
-cfs_slice,setup_slack_ns,0.007888
+cfs_slice,power_mw,18.7091
+cfs_slice,setup_slack_ns,0.075111
 cfs_slice,synth_cells,16617
 cfs_slice,timed_endpoints,11478
-cfs_slice,wire_length_um,1.24899e+06
+cfs_slice,wire_length_um,1.24637e+06
 cfs_top,bench_cycles,75010
 cfs_top,bench_readout_voxels_per_cycle,2
 cfs_top,bench_voxels_per_cycle,4
