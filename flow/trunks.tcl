@@ -66,6 +66,53 @@ proc give_guides {net guides} {
   }
 }
 
+# A partition's pins on the trunk layers keep their way out. Routed alone, a top trunk ran along a slice's pin
+# row 0.6 um from the pins, over the Metal4 tracks that two pins of other nets needed to leave the slice, and the
+# second pass could not clear the four violations that this left. While the trunks are routed, each such pin gets
+# an obstruction on its own layer from the partition's edge out to this distance, as wide as the pin and a spacing
+# on either side. Returns the obstructions.
+set escape_reach 3.0
+proc reserve_pin_escapes {} {
+  global partition escape_reach
+  if {![info exists partition]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($escape_reach * $dbu)}]
+  set trunk_layers [trunk_layer_names]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set outline [$inst getBBox]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+      set layers [lsort -unique [lmap shape [join [lmap mpin [[$term getMTerm] getMPins] {$mpin getGeometry}]] {
+        [$shape getTechLayer] getName}]]
+      if {[llength $layers] != 1 || [lindex $layers 0] ni $trunk_layers} continue
+      set layer [[ord::get_db_tech] findLayer [lindex $layers 0]]
+      set side [$layer getSpacing]
+      set pin [$term getBBox]
+      lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x1 y1 x2 y2
+      if {$y2 >= [$outline yMax]} {
+        set box [list [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $reach}]]
+      } elseif {$y1 <= [$outline yMin]} {
+        set box [list [expr {$x1 - $side}] [expr {$y1 - $reach}] [expr {$x2 + $side}] $y1]
+      } elseif {$x2 >= [$outline xMax]} {
+        set box [list $x2 [expr {$y1 - $side}] [expr {$x2 + $reach}] [expr {$y2 + $side}]]
+      } elseif {$x1 <= [$outline xMin]} {
+        set box [list [expr {$x1 - $reach}] [expr {$y1 - $side}] $x1 [expr {$y2 + $side}]]
+      } else {
+        continue
+      }
+      lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  utl::info FLW 118 "[llength $obstructions] partition pins on the trunk layers keep their way out"
+  return $obstructions
+}
+
 # Detailed route of the trunks alone. Every other net's guides are held back, so the router leaves those nets
 # unrouted, and are given back afterwards. This is the session's first detailed route.
 proc route_trunks_alone {arguments} {
@@ -81,8 +128,12 @@ proc route_trunks_alone {arguments} {
     }
   }
   utl::info FLW 110 "[llength $trunks] clock trunks routed alone, the guides of [dict size $held] other nets held back"
+  set escapes [reserve_pin_escapes]
   set_routing_layers -signal $trunk_layers -clock $trunk_layers
   detailed_route {*}$arguments -via_access_layer Metal3
+  foreach obstruction $escapes {
+    odb::dbObstruction_destroy $obstruction
+  }
   dict for {net guides} $held {
     give_guides $net $guides
   }
