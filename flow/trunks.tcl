@@ -116,7 +116,7 @@ proc reserve_pin_escapes {} {
 # Detailed route of the trunks alone. Every other net's guides are held back, so the router leaves those nets
 # unrouted, and are given back afterwards. This is the session's first detailed route.
 proc route_trunks_alone {arguments} {
-  global signal_layers trunk_layers
+  global signal_layers trunk_layers antenna_rounds antenna_diode antenna_margin antenna_repair_arguments
   set block [ord::get_db_block]
   set trunks [trunk_nets]
   set held {}
@@ -131,11 +131,29 @@ proc route_trunks_alone {arguments} {
   set escapes [reserve_pin_escapes]
   set_routing_layers -signal $trunk_layers -clock $trunk_layers
   detailed_route {*}$arguments -via_access_layer Metal3
+
+  # Diodes for the trunks. Once the trunks are held, the antenna rounds of the other nets no longer see them, so
+  # their own rounds run here, while they are the only nets routed and this session's global route still holds.
+  set round 0
+  while {[check_antennas] && $round < $antenna_rounds} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin {*}$antenna_repair_arguments
+    global_connect
+    detailed_route {*}$arguments -via_access_layer Metal3
+    incr round
+  }
   foreach obstruction $escapes {
     odb::dbObstruction_destroy $obstruction
   }
+  set rerouted 0
   dict for {net guides} $held {
+    if {[llength [$net getGuides]]} {
+      incr rerouted
+      $net clearGuides
+    }
     give_guides $net $guides
+  }
+  if {$rerouted} {
+    utl::warn FLW 119 "$rerouted held nets got guides from the trunks' antenna rounds, which were replaced"
   }
   set_routing_layers -signal $signal_layers -clock $trunk_layers
   set unrouted {}
