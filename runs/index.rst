@@ -197,3 +197,21 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - 285,855
+   * - :doc:`20-trunks-first`
+     - slice
+     - whole build from an empty folder, trunks routed first, SIGNOFF PASS
+     - +0.075
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 395,106
+   * - :doc:`20-trunks-first`
+     - top
+     - whole build from an empty folder, trunks routed first, SIGNOFF PASS
+     - +0.101
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 286,178

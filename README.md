@@ -9,31 +9,35 @@ normalized volume out at two voxels per cycle. It also fetches the probe's
 switch maps for the multiplexer controller. The top level `cfs_top` holds four
 placed copies of the hardened partition `cfs_slice` and 18 SRAMs.
 
-![The routed top of run 19: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and the table macros in the centre band](runs/cfs_top.png)
+![The routed top of run 20: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and the table macros in the centre band](runs/cfs_top.png)
 
-**Status: not signed off.** Both levels were rebuilt from an empty build
-folder at commit 82c8cdb (run 19, the release run), and the signoff command
-passes every check of the design at both levels (release runs at commit
-2d6ff39, see Release below). The project's own checks all pass except one:
-the clock trunk rule, which wants every trunk net wholly on Metal4 and Metal5
-at double width and spacing outside its pin stubs. It stands at 98.55% of the
-trunk wiring in the slice (180 of 293 nets) and 99.21% in the top (99 of 156
-nets), where the detailed router reaches some trunk buffers' pins through
-short Metal2 and Metal3 jogs. Four attempts have not closed it (runs/19-release.rst),
-and it is the one row in [signoff/pending](signoff/pending).
+**Status: not signed off.** The current release is release 1.0 (run 19, see
+Release below). Since then the route and ECO stages route the clock trunks
+first, on Metal4 and Metal5 alone, and hold them as fixed wiring while every
+other net is routed. Both levels were rebuilt that way from an empty build
+folder at commit 9a3ab7d (run 20, runs/20-trunks-first.rst), and the signoff
+command passes every check at both levels. Two of the project's own checks
+fail, and they are the rows in [signoff/pending](signoff/pending):
 
-Closed in run 19: the slice's clock-tree transition (0.217 ns at slow against
-0.3 ns, was 0.505 ns), the skew across both levels (0.542 ns at slow against
-0.6 ns, was 0.963 ns), flat timing in both modes at slow, typical and fast,
-and the slice's setup with the 60 um bank gap (+0.0079 ns, was -1.013 ns),
-which needed free sites beside each cell at placement. The slice's setup
-margin is thin.
+- The clock trunk rule, which wants every trunk net wholly on Metal4 and
+  Metal5 at double width and spacing outside its pin stubs, now holds for all
+  293 trunk nets of the slice (was 180) and 152 of 156 in the top (was 99).
+  The four top nets into the slices' `clk` pins each have about 2 um of
+  Metal4 at the default width next to the pin, where the detailed router
+  narrows the wire at an instance pin.
+- The skew across both levels at the slow corner is 0.642 ns against 0.6 ns
+  (run 19: 0.542 ns). The top's tree, rebuilt on the slice's new views, put
+  one register on a leaf with 1,107 um of wire.
+
+Release 1.0 itself still misses only the trunk rule (slice 180 of 293, top 99
+of 156). The slice's setup margin grew from +0.0079 ns to +0.0751 ns in run 20.
 
 ## Targets and results
 
-All figures are from run 19 (runs/19-release.rst): the build of commit
-82c8cdb, the signoff command's runs on it, our own checks, and the bench at
-the same commit.
+All figures are from run 20 (runs/20-trunks-first.rst): the build of commit
+9a3ab7d from an empty folder, the signoff command's runs on it, our own checks,
+and the bench at the same commit. The view check is release 1.0's, since run
+20's views were not built.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -48,31 +52,31 @@ the same commit.
 | Slice die area | at most 1,420,000 um2 | 1,403,747 um2 |
 | Top die area | at most 9,070,000 um2 | 8,973,330 um2 |
 | Top aspect ratio, channels | 1.3:1, at most 30 um | 1.3002:1, 29.76 um |
-| Slice setup slack, aged slow corner | 0 ns | +0.0079 ns |
-| Slice hold slack, every corner | 0 ns | +0.0275 ns (fast) |
-| Slice data transition, aged slow corner | 0.6 ns | 0.529 ns worst |
-| Slice register clock-pin slew, typical | 150 ps | 34 ps |
-| Slice clock-tree transition, every corner, both modes | 0.3 ns | 0.217 ns (slow) |
-| Top setup slack, aged slow corner | 0 ns | +0.114 ns |
-| Top hold slack, every corner | 0 ns | +0.073 ns (fast) |
-| Top register clock-pin slew, typical | 150 ps | 78 ps |
-| Top clock-tree transition, every corner, both modes | 0.3 ns | 0.231 ns (slow) |
-| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.450 ns; skew 0.542 ns slow, 0.349 ns typical, 0.271 ns fast |
-| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.008 ns, hold +0.027 ns |
-| Clock trunks on Metal4/Metal5 at double rule | 100% | slice 98.55%, top 99.21% (open) |
+| Slice setup slack, aged slow corner | 0 ns | +0.0751 ns |
+| Slice hold slack, every corner | 0 ns | +0.0324 ns (fast) |
+| Slice data transition, aged slow corner | 0.6 ns | 0.546 ns worst |
+| Slice register clock-pin slew, typical | 150 ps | 32 ps |
+| Slice clock-tree transition, every corner, both modes | 0.3 ns | 0.201 ns (slow) |
+| Top setup slack, aged slow corner | 0 ns | +0.101 ns |
+| Top hold slack, every corner | 0 ns | +0.081 ns (fast) |
+| Top register clock-pin slew, typical | 150 ps | 147 ps |
+| Top clock-tree transition, every corner, both modes | 0.3 ns | 0.208 ns (slow) |
+| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.530 ns; skew 0.642 ns slow (open), 0.422 ns typical, 0.316 ns fast |
+| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.075 ns, hold +0.032 ns |
+| Clock trunk nets on Metal4/Metal5 at double rule | every net | slice 293 of 293, top 152 of 156 (open) |
 | Scan shift through every chain | every chain | slice 4 of 4, top 20 of 20 |
-| Slice power, static IR drop | 1.0% drop | 18.7 mW, 0.133% |
-| Top power, static IR drop | 1.0% drop | 97.7 mW, 0.093% |
+| Slice power, static IR drop | 1.0% drop | 18.7 mW, 0.132% |
+| Top power, static IR drop | 1.0% drop | 97.6 mW, 0.086% |
 | Gate-level simulation | every test, every seed | slice and top, every test from four start states |
 | DRC, LVS, antennas, both levels | clean | clean |
-| Top views against the routed top | within 20 ps | 1.9 ps worst, every corner |
+| Top views against the routed top | within 20 ps | 1.9 ps worst, every corner (release 1.0) |
 
 ## Release
 
 Release 1.0 is built from commit 82c8cdb (run 19), with its sign-off records
-at commit 2d6ff39. No file that a build stage reads changed between the two.
-The design is not signed off, because the trunk rule fails at both levels
-(see Status). `signoff run --release` on run 19's build, at commit 2d6ff39:
+at commit 2d6ff39. It is not signed off, because the trunk rule fails at both
+levels (slice 180 of 293 trunk nets, top 99 of 156). `signoff run --release`
+on run 19's build, at commit 2d6ff39:
 
     SIGNOFF PASS cfs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS cfs_top: 31 passed; not applicable: frozen, rebuilt, faults
@@ -80,10 +84,12 @@ The design is not signed off, because the trunk rule fails at both levels
 `make release` ran the same release runs, our own checks (all pass but the
 trunk rule), every bench run from random initial values on 60 seeds (720 of
 720 pass), and `make handoff` with its view check (every corner within 20 ps,
-worst 1.9 ps). At commit 444e2d4, with run 19's records in place, `make
-signoff` on the same build folder found no stage out of date and gave SIGNOFF
-PASS at both levels, with every own check passing but the trunk rule. The
-record of the run is runs/19-release.rst.
+worst 1.9 ps). The hand-off views and doc/integration.rst are release 1.0's.
+The record of the run is runs/19-release.rst.
+
+Run 20 (commit 9a3ab7d) is not a release: it closes the trunk rule in the
+slice but not in the top, and the skew across both levels fails at the slow
+corner (see Status).
 
 ## RTL freeze
 
@@ -120,7 +126,7 @@ took 9 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` 
 | Target | What it builds |
 |---|---|
 | `make cfs_slice-place`, `make cfs_top-place` | each level through detailed placement |
-| `make cfs_slice-eco`, `make cfs_top-eco` | each level routed, then repaired against extracted parasitics and rerouted |
+| `make cfs_slice-eco`, `make cfs_top-eco` | each level routed (clock trunks first, then held while the other nets are routed), then repaired against extracted parasitics and rerouted |
 | `make cfs_slice-final`, `make cfs_top-final` | each level to its final database and GDS |
 | `make signoff` | both levels to GDS, the `signoff` command on each, then `make checks` |
 | `make release` | `make signoff` with the signoff command's release bars, then `make handoff` and its view check |
