@@ -278,4 +278,11 @@ of wire, 147 ps of transition at the register (run 19: the same register on a
 114 um leaf). That register is the latest sink (3.530 ns), and the next ones
 are 0.05 ns earlier. Run 19's skew, 0.542 ns, had 0.06 ns to spare, so a
 change of the slice views can spend it. The fix belongs to the top's tree
-stage: split or repair a leaf whose sinks lie far apart.
+stage. At its output every leaf whose buffer lies within 324 um of the register
+already has eight sinks, the fanout limit, so moving the register to the
+nearest leaf with room finds none (tried on run 20's tree, not committed). The
+register needs a leaf of its own or a place in a full leaf that one of that
+leaf's sinks gives up.
+
+The release bars (``signoff run --release``) on run 20's build also give
+SIGNOFF PASS at both levels.

@@ -120,8 +120,8 @@ levels, the slice flow through placement with its flow and floorplan checks,
 `signoff run --early` on the placed slice and on the top's netlist, the top's
 floorplan check on the placed slice's views, and every bench run from random
 initial values on five seeds. It
-took 9 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
-6dd324d).
+took 10 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
+6b2b59f).
 
 | Target | What it builds |
 |---|---|
