@@ -233,6 +233,114 @@ proc wire_patches {names folder} {
   return $patches
 }
 
+# The router narrows a ruled wire to the default width within three track pitches of an instance pin's access
+# point, on that point's layer (its automatic taper, which no option turns off). Standard cells' access points lie
+# below the trunk layers, but the slices' clk pins are on Metal4, and in run 20 each of the four top trunks into
+# them kept 1.7 to 2.1 um of Metal4 at the default width in front of the pin. Each such segment on a trunk layer
+# gets the net's rule back, with its points and end extensions as the router drew them, so that it ends where the
+# narrow one did (flush with the slice's edge, on the pin). The wiring is written anew from a DEF of the block,
+# since odb's Tcl reads neither a point's extension nor a patch. Returns the names of the nets rewritten.
+proc restore_tapers {folder} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layers [trunk_layer_names]
+  set def [file join $folder trunk_tapers.def]
+  write_def $def
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  file delete $def
+  set first [string first "\nNETS " $text]
+  set last [string first "\nEND NETS" $text $first]
+  if {$first < 0 || $last < 0} {
+    utl::error FLW 122 "no NETS section in the DEF of [$block getName]"
+  }
+  set rewritten {}
+  foreach statement [lrange [split [string range $text $first $last] ";"] 1 end] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {![regexp {\+\s+(ROUTED|FIXED)\s+(.*)$} $statement -> type routing]} continue
+    set segments [regsub -all {\s+NEW\s+} " $routing" "\n"]
+    # A narrowed wire: two points or more on a trunk layer without the rule. The router's vias and patches are
+    # written without the rule too, and stay as they are.
+    set narrow {^(\S+)\s+TAPER\s+\([^)]*\)\s+\([^)]*\)}
+    set tapered 0
+    foreach segment [split [string trim $segments] \n] {
+      if {[regexp $narrow $segment -> layer] && $layer in $layers} {
+        set tapered 1
+      }
+    }
+    if {!$tapered} continue
+    set ndr [$net getNonDefaultRule]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach segment [split [string trim $segments] \n] {
+      set words [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $segment]]
+      set words [lassign $words layer_name]
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        utl::error FLW 123 "$name: no layer $layer_name in: $segment"
+      }
+      set rule [$ndr getLayerRule $layer]
+      if {[lindex $words 0] eq "TAPER"} {
+        set words [lrange $words 1 end]
+        if {$layer_name ni $layers || ![regexp $narrow $segment]} {
+          set rule NULL
+        }
+      }
+      if {$rule eq "NULL"} {
+        $encoder newPath $layer $type
+      } else {
+        $encoder newPath $layer $type $rule
+      }
+      set x ""
+      set y ""
+      while {[llength $words]} {
+        set words [lassign $words word]
+        if {$word eq "("} {
+          set end [lsearch -exact $words ")"]
+          set values [lrange $words 0 [expr {$end - 1}]]
+          set words [lrange $words [expr {$end + 1}] end]
+          lassign $values new_x new_y ext
+          if {$new_x ne "*"} {
+            set x $new_x
+          }
+          if {$new_y ne "*"} {
+            set y $new_y
+          }
+          if {![string is integer -strict $x] || ![string is integer -strict $y]
+              || ($ext ne "" && ![string is integer -strict $ext]) || [llength $values] > 3} {
+            utl::error FLW 124 "$name: unparsed point ( $values ) in: $segment"
+          }
+          if {$ext eq ""} {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+        } elseif {$word eq "RECT"} {
+          if {[llength $words] < 6 || [lindex $words 0] ne "(" || [lindex $words 5] ne ")"} {
+            utl::error FLW 124 "$name: unparsed patch in: $segment"
+          }
+          $encoder addRect {*}[lrange $words 1 4]
+          set words [lrange $words 6 end]
+        } elseif {[set via [$tech findVia $word]] ne "NULL"} {
+          $encoder addTechVia $via
+        } elseif {[set via [$block findVia $word]] ne "NULL"} {
+          $encoder addVia $via
+        } else {
+          utl::error FLW 124 "$name: unparsed word $word in: $segment"
+        }
+      }
+    }
+    $encoder end
+    lappend rewritten $name
+  }
+  utl::info FLW 125 "[llength $rewritten] clock trunks had wire narrowed at a pin on a trunk layer and got their rule\
+    back: [lrange $rewritten 0 4]"
+  return $rewritten
+}
+
 # The route stage's detailed route in two sessions. This session's first detailed route takes the trunks alone;
 # a session of its own then routes every other net with the trunks held, runs the antenna rounds, and writes the
 # stage's database (flow/route_detail.tcl).
@@ -245,6 +353,7 @@ proc route_in_two_sessions {reports} {
   file delete $trunk_drc
   route_trunks_alone [list -output_drc $trunk_drc -droute_end_iter $route_iterations -verbose 1]
   unroute_trunk_violations $trunk_drc
+  restore_tapers [file dirname $::env(STAGE_OUTPUT)]
   set trunks_db [file join [file dirname $::env(STAGE_OUTPUT)] 5_1_trunks.odb]
   save_stage $trunks_db
   set ::env(STAGE_INPUT) $trunks_db

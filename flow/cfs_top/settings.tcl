@@ -95,6 +95,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
+# A register farther than this from its leaf's driver gets a leaf of its own. Leaves span 60 um; in run 20 two
+# registers stood beyond 200 um of their leaf's driver (317 and 276 um), and the next at 132 um.
+set clock_leaf_reach 200.0
 
 # Balance between the branches: delay buffers ahead of a branch, a pass at a time, until each branch is centred
 # within half a buffer of the latest
