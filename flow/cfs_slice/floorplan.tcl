@@ -127,12 +127,14 @@ set index 0
 set clock_index [lsearch -exact $ports clk]
 foreach port $ports {
   set layer [lindex $port_layers [expr {$index % [llength $port_layers]}]]
+  set size $port_size
   if {$index == $clock_index} {
     set layer $clock_port_layer
+    set size $clock_port_size
   } elseif {abs($index - $clock_index) == 1} {
     set layer $clock_neighbour_layer
   }
-  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $port_size -force_to_die_boundary
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
   set x [expr {$x + $port_pitch}]
   incr index
 }

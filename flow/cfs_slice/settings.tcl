@@ -28,6 +28,10 @@ set clock_neighbour_layer Metal2
 set port_pitch 0.48
 set port_corner 30.0
 set port_size {0.20 1.00}
+# The clock pin is as wide as the trunk rule's wire on Metal4, so that the top's trunk, which keeps its rule up to
+# the slice's edge, ends wholly on the pin. Against a pin of the default width, its wider end touched the slice's
+# obstruction on either side of the pin, which the router's checker reads as a short.
+set clock_port_size {0.40 1.00}
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -490,36 +490,52 @@ dict for {name pins} $sram_clocks {
     [dict get $leaves $leaf] [microns $best] [expr {$split ? ", [llength $leaving] sinks moved to a twin leaf" : ""}]]
 }
 
-# A register far from its leaf's driver gets a leaf buffer of its own beside it, of the driver's master and on the
-# driver's input net, so that it is as far down the tree as its neighbours without the leaf's long wire. The tree
-# builder's clusters can leave one register hundreds of um from the rest of its leaf: in run 20,
-# u_config.u_reg_file.half_low[25] sat 317 um from its leaf buffer, on 1,107 um of leaf wire with 147 ps of
-# transition at typical, and was the latest sink of the clock across both levels. Every leaf near it was full, so
-# it could not move to another.
+# A register far from its leaf's driver gets a leaf buffer of its own beside it, of the master of the leaf driver
+# nearest to it and on that driver's input net, so that it is as far down the tree as its neighbours without a long
+# wire at either level. The tree builder's clusters can leave one register hundreds of um from the rest of its leaf:
+# in run 20, u_config.u_reg_file.half_low[25] sat 317 um from its leaf buffer, on 1,107 um of leaf wire with 147 ps
+# of transition at typical, and was the latest sink of the clock across both levels. Every leaf near it was full, so
+# it could not move to another. Its own leaf on its old leaf's input net instead (a trial of this change) made that
+# net 300 um longer, and the 27 registers of the leaves beside it became the latest sinks, 0.12 ns later than before.
 set leaf_reach [dbu $clock_leaf_reach]
-set lone 0
-foreach net [dict keys $leaves] {
+set far {}
+dict for {net count} $leaves {
   set source [driver $net]
   if {$source eq ""} continue
   set origin [term_location $source]
-  set upper [[[$source getInst] findITerm A] getNet]
-  set master [[[$source getInst] getMaster] getName]
   foreach term [sinks $net] {
     if {![is_register_clock $term] || [[[$term getInst] getMaster] isBlock]} continue
     set gap [distance $origin [term_location $term]]
-    if {$gap <= $leaf_reach} continue
-    lassign [term_location $term] x y
-    set own [clock_buffer $master $upper [microns $x] [microns $y] clock_lone]
-    $term disconnect
-    $term connect $own
-    dict incr leaves $net -1
-    dict set leaves $own 1
-    incr lone
-    utl::info FLW 120 [format "%s was %.1f um from the driver of %s and has a leaf of its own" \
-      [[$term getInst] getName] [microns $gap] [$net getName]]
+    if {$gap > $leaf_reach} {
+      lappend far [list $term $net $gap]
+    }
   }
 }
-utl::info FLW 121 "$lone registers beyond [format %.0f $clock_leaf_reach] um of their leaf's driver on leaves of their own"
+foreach entry $far {
+  lassign $entry term net gap
+  set here [term_location $term]
+  set nearest ""
+  dict for {other count} $leaves {
+    if {$other eq $net || [driver $other] eq ""} continue
+    set other_gap [distance [term_location [driver $other]] $here]
+    if {$nearest eq "" || $other_gap < $nearest_gap} {
+      set nearest $other
+      set nearest_gap $other_gap
+    }
+  }
+  if {$nearest eq "" || $nearest_gap >= $gap} continue
+  set source [[driver $nearest] getInst]
+  lassign $here x y
+  set own [clock_buffer [[$source getMaster] getName] [[$source findITerm A] getNet] [microns $x] [microns $y] \
+    clock_lone]
+  $term disconnect
+  $term connect $own
+  dict incr leaves $net -1
+  dict set leaves $own 1
+  utl::info FLW 120 [format "%s was %.1f um from the driver of %s and has a leaf of its own beside %s (%.1f um)" \
+    [[$term getInst] getName] [microns $gap] [$net getName] [$nearest getName] [microns $nearest_gap]]
+}
+utl::info FLW 121 "[llength $far] registers beyond [format %.0f $clock_leaf_reach] um of their leaf's driver"
 
 # Balance at the slow corner. The slices' flops span their clk pin's arrival plus the measured insertion inside the
 # slice, and the top's registers and SRAMs span their own arrivals. Each group whose span is centred early gets
