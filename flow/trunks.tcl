@@ -237,9 +237,15 @@ proc wire_patches {names folder} {
 # point, on that point's layer (its automatic taper, which no option turns off). Standard cells' access points lie
 # below the trunk layers, but the slices' clk pins are on Metal4, and in run 20 each of the four top trunks into
 # them kept 1.7 to 2.1 um of Metal4 at the default width in front of the pin. Each such segment on a trunk layer
-# gets the net's rule back, with its points and end extensions as the router drew them, so that it ends where the
-# narrow one did (flush with the slice's edge, on the pin). The wiring is written anew from a DEF of the block,
-# since odb's Tcl reads neither a point's extension nor a patch. Returns the names of the nets rewritten.
+# gets the net's rule back, with its points and end extensions as the router drew them. The wiring is written anew
+# from a DEF of the block, since odb's Tcl reads neither a point's extension nor a patch. Returns the names of the
+# nets rewritten.
+#
+# A segment that gets its rule back and runs into a partition must stay on the partition's pin, which is as wide as
+# the rule's wire, since the partition's obstruction covers the rest of its outline. The router may end the narrow
+# wire off the pin's centre line (0.095 um off on the mirrored slices in run 22, whose ruled ends then overlapped the
+# obstruction), so such a segment moves onto the centre line, and the points of other segments that it shared move
+# with it. A net where that would move a via or bend another segment keeps the router's places, with a warning.
 proc restore_tapers {folder} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -255,45 +261,47 @@ proc restore_tapers {folder} {
   if {$first < 0 || $last < 0} {
     utl::error FLW 122 "no NETS section in the DEF of [$block getName]"
   }
+  # A narrowed wire: two points or more on a trunk layer without the rule. The router's vias and patches are written
+  # without the rule too, and stay as they are.
+  set narrow {^(\S+)\s+TAPER\s+\([^)]*\)\s+\([^)]*\)}
   set rewritten {}
+  set aligned 0
   foreach statement [lrange [split [string range $text $first $last] ";"] 1 end] {
     if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {![regexp {\+\s+(ROUTED|FIXED)\s+(.*)$} $statement -> type routing]} continue
-    set segments [regsub -all {\s+NEW\s+} " $routing" "\n"]
-    # A narrowed wire: two points or more on a trunk layer without the rule. The router's vias and patches are
-    # written without the rule too, and stay as they are.
-    set narrow {^(\S+)\s+TAPER\s+\([^)]*\)\s+\([^)]*\)}
+    set lines [split [string trim [regsub -all {\s+NEW\s+} " $routing" "\n"]] \n]
     set tapered 0
-    foreach segment [split [string trim $segments] \n] {
-      if {[regexp $narrow $segment -> layer] && $layer in $layers} {
+    foreach line $lines {
+      if {[regexp $narrow $line -> layer] && $layer in $layers} {
         set tapered 1
       }
     }
     if {!$tapered} continue
     set ndr [$net getNonDefaultRule]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [$net getWire]
-    foreach segment [split [string trim $segments] \n] {
-      set words [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $segment]]
+
+    # Segments: layer, whether the rule applies, whether it was given back, and the items in order: a point
+    # {P x y ext}, a via {V name} or a patch {R dx1 dy1 dx2 dy2}
+    set segments {}
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $line]]
       set words [lassign $words layer_name]
       set layer [$tech findLayer $layer_name]
       if {$layer eq "NULL"} {
-        utl::error FLW 123 "$name: no layer $layer_name in: $segment"
+        utl::error FLW 123 "$name: no layer $layer_name in: $line"
       }
-      set rule [$ndr getLayerRule $layer]
+      set ruled [expr {[$ndr getLayerRule $layer] ne "NULL"}]
+      set restored 0
       if {[lindex $words 0] eq "TAPER"} {
         set words [lrange $words 1 end]
-        if {$layer_name ni $layers || ![regexp $narrow $segment]} {
-          set rule NULL
+        if {$layer_name in $layers && [regexp $narrow $line] && $ruled} {
+          set restored 1
+        } else {
+          set ruled 0
         }
       }
-      if {$rule eq "NULL"} {
-        $encoder newPath $layer $type
-      } else {
-        $encoder newPath $layer $type $rule
-      }
+      set items {}
       set x ""
       set y ""
       while {[llength $words]} {
@@ -311,25 +319,133 @@ proc restore_tapers {folder} {
           }
           if {![string is integer -strict $x] || ![string is integer -strict $y]
               || ($ext ne "" && ![string is integer -strict $ext]) || [llength $values] > 3} {
-            utl::error FLW 124 "$name: unparsed point ( $values ) in: $segment"
+            utl::error FLW 124 "$name: unparsed point ( $values ) in: $line"
           }
-          if {$ext eq ""} {
-            $encoder addPoint $x $y
-          } else {
-            $encoder addPoint $x $y $ext
-          }
+          lappend items [list P $x $y $ext]
         } elseif {$word eq "RECT"} {
           if {[llength $words] < 6 || [lindex $words 0] ne "(" || [lindex $words 5] ne ")"} {
-            utl::error FLW 124 "$name: unparsed patch in: $segment"
+            utl::error FLW 124 "$name: unparsed patch in: $line"
           }
-          $encoder addRect {*}[lrange $words 1 4]
+          lappend items [list R {*}[lrange $words 1 4]]
           set words [lrange $words 6 end]
-        } elseif {[set via [$tech findVia $word]] ne "NULL"} {
-          $encoder addTechVia $via
-        } elseif {[set via [$block findVia $word]] ne "NULL"} {
-          $encoder addVia $via
+        } elseif {[$tech findVia $word] ne "NULL" || [$block findVia $word] ne "NULL"} {
+          lappend items [list V $word]
         } else {
-          utl::error FLW 124 "$name: unparsed word $word in: $segment"
+          utl::error FLW 124 "$name: unparsed word $word in: $line"
+        }
+      }
+      lappend segments [list $layer $ruled $restored $items]
+    }
+
+    # Segments given back their rule that run into a partition off its pin move onto the pin's centre line
+    set moves {}
+    foreach segment $segments {
+      lassign $segment layer ruled restored items
+      if {!$restored} continue
+      set points [lmap item $items {expr {[lindex $item 0] eq "P" ? [lrange $item 1 2] : [continue]}}]
+      set xs [lsort -unique -integer [lmap point $points {lindex $point 0}]]
+      set ys [lsort -unique -integer [lmap point $points {lindex $point 1}]]
+      set half [expr {[[$ndr getLayerRule $layer] getWidth] / 2}]
+      foreach term [$net getITerms] {
+        if {![[[$term getInst] getMaster] isBlock]} continue
+        set outline [[$term getInst] getBBox]
+        set pin [$term getBBox]
+        if {[llength $xs] == 1} {
+          lassign [list [lindex $xs 0] [lindex $ys 0] [lindex $ys end]] at low high
+          set inside [expr {$high > [$outline yMin] && $low < [$outline yMax]
+            && $at >= [$outline xMin] && $at <= [$outline xMax]}]
+          set off [expr {$at - $half < [$pin xMin] || $at + $half > [$pin xMax]}]
+          set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+          set fits [expr {[$pin xMax] - [$pin xMin] >= 2 * $half}]
+        } elseif {[llength $ys] == 1} {
+          lassign [list [lindex $ys 0] [lindex $xs 0] [lindex $xs end]] at low high
+          set inside [expr {$high > [$outline xMin] && $low < [$outline xMax]
+            && $at >= [$outline yMin] && $at <= [$outline yMax]}]
+          set off [expr {$at - $half < [$pin yMin] || $at + $half > [$pin yMax]}]
+          set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          set fits [expr {[$pin yMax] - [$pin yMin] >= 2 * $half}]
+        } else {
+          continue
+        }
+        if {!$inside || !$off} continue
+        if {!$fits} {
+          utl::warn FLW 126 "$name: the pin of [[$term getInst] getName] is narrower than the rule's wire"
+          continue
+        }
+        foreach point $points {
+          lassign $point x y
+          dict set moves $point [expr {[llength $xs] == 1 ? [list $centre $y] : [list $x $centre]}]
+        }
+      }
+    }
+    if {[dict size $moves]} {
+      set moved {}
+      set refused ""
+      foreach segment $segments {
+        lassign $segment layer ruled restored items
+        set new_items {}
+        set at ""
+        foreach item $items {
+          if {[lindex $item 0] eq "P"} {
+            lassign $item kind x y ext
+            set at [list $x $y]
+            if {[dict exists $moves $at]} {
+              lassign [dict get $moves $at] x y
+            }
+            lappend new_items [list P $x $y $ext]
+          } elseif {[lindex $item 0] eq "V" && [dict exists $moves $at]} {
+            set refused "a via at ($at) would move"
+            lappend new_items $item
+          } else {
+            lappend new_items $item
+          }
+        }
+        set points [lmap item $new_items {expr {[lindex $item 0] eq "P" ? [lrange $item 1 2] : [continue]}}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+          if {[lindex $a 0] != [lindex $b 0] && [lindex $a 1] != [lindex $b 1]} {
+            set refused "a segment from ($a) to ($b) would bend"
+          }
+        }
+        lappend moved [list $layer $ruled $restored $new_items]
+      }
+      if {$refused eq ""} {
+        set segments $moved
+        incr aligned
+      } else {
+        utl::warn FLW 127 "$name keeps its ends off the partition pin's centre line: $refused"
+      }
+    }
+
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach segment $segments {
+      lassign $segment layer ruled restored items
+      if {$ruled} {
+        $encoder newPath $layer $type [$ndr getLayerRule $layer]
+      } else {
+        $encoder newPath $layer $type
+      }
+      foreach item $items {
+        switch [lindex $item 0] {
+          P {
+            lassign $item kind x y ext
+            if {$ext eq ""} {
+              $encoder addPoint $x $y
+            } else {
+              $encoder addPoint $x $y $ext
+            }
+          }
+          R {
+            $encoder addRect {*}[lrange $item 1 4]
+          }
+          V {
+            set via [$tech findVia [lindex $item 1]]
+            if {$via ne "NULL"} {
+              $encoder addTechVia $via
+            } else {
+              $encoder addVia [$block findVia [lindex $item 1]]
+            }
+          }
         }
       }
     }
@@ -337,7 +453,7 @@ proc restore_tapers {folder} {
     lappend rewritten $name
   }
   utl::info FLW 125 "[llength $rewritten] clock trunks had wire narrowed at a pin on a trunk layer and got their rule\
-    back: [lrange $rewritten 0 4]"
+    back, $aligned of them moved onto a partition pin's centre line: [lrange $rewritten 0 4]"
   return $rewritten
 }
 
