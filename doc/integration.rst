@@ -9,9 +9,9 @@ configuration ring and scan entering from the south. What the ports mean is
 given in the Vanikoro-CFS interface specification, section Top-level ports.
 This page gives what the chip needs to place, power, clock and time the block.
 
-Figures come from the release build, run 19, in which both levels were built
-from an empty build folder at commit 82c8cdb. The hand-off views of that build
-carry the same figures.
+Figures come from run 23, the release build of release 1.1, in which both
+levels were built from an empty build folder at commit a840a1d. The hand-off
+views of that build carry the same figures.
 
 Instantiation
 -------------
@@ -82,28 +82,28 @@ the clock pins' min and max clock tree paths.
      - typical (ns)
      - fast (ns)
    * - ``clk``, every sink
-     - 2.398 to 3.381
-     - 1.559 to 2.188
-     - 1.085 to 1.541
+     - 2.385 to 3.265
+     - 1.555 to 2.141
+     - 1.092 to 1.523
    * - ``clk``, ``vox_*`` input registers
-     - 2.633 to 3.178
-     - 1.686 to 2.031
-     - 1.171 to 1.411
+     - 2.527 to 3.042
+     - 1.621 to 1.951
+     - 1.129 to 1.359
    * - ``clk``, readout registers (``rd_ready``)
-     - 2.680 to 3.156
-     - 1.713 to 2.013
-     - 1.193 to 1.400
+     - 2.565 to 3.021
+     - 1.649 to 1.938
+     - 1.152 to 1.350
    * - ``ring_clk``, every sink
-     - 0.680 to 0.868
-     - 0.456 to 0.578
-     - 0.329 to 0.415
+     - 0.677 to 0.845
+     - 0.453 to 0.566
+     - 0.325 to 0.409
 
 The chip's tree must balance the beamformer's output registers and the scan
 converter's input registers against the block's port registers, not against
 the clock pin. For example, at the fast corner a ``vox_*`` bit must be held
-1.017 ns after ``clk`` reaches the block's pin (see Port budgets). If the
-beamformer's register is clocked 1.3 ns after that edge, close to the 1.171 to
-1.411 ns of the input registers, its clock-to-output alone covers the
+0.966 ns after ``clk`` reaches the block's pin (see Port budgets). If the
+beamformer's register is clocked 1.3 ns after that edge, close to the 1.129 to
+1.359 ns of the input registers, its clock-to-output alone covers the
 requirement. Clocked at the pin's own edge, it would need about 1 ns of delay
 cells on each of the 132 bits.
 
@@ -154,39 +154,39 @@ setup requirement means the data may arrive after the edge at the clock pin.
      - Latest out, slow (ns)
      - Earliest out, fast (ns)
    * - ``vox_*``, ``clk``
-     - -1.119
-     - 1.017
+     - -1.013
+     - 0.966
      -
      -
    * - ``rd_ready`` in, ``rd_*`` out, ``clk``
-     - 0.383
-     - 0.990
-     - 4.181
-     - 1.418
+     - 0.094
+     - 0.933
+     - 4.003
+     - 1.378
    * - ``emi_next``, ``emi_ready`` in, ``emi_*`` out, ``clk``
-     - 1.221
-     - 1.070
-     - 5.425
-     - 1.548
+     - 1.319
+     - 1.085
+     - 5.263
+     - 1.519
    * - ``ring_in*`` in, ``ring_out*`` out, ``ring_clk``
-     - 0.455
-     - 0.141
-     - 2.326
-     - 0.726
+     - 0.470
+     - 0.146
+     - 2.227
+     - 0.720
    * - ``scan_in``, ``scan_out`` bits 0 to 18, ``clk``
-     - 0.357
-     - 1.076
-     - 6.918
-     - 1.620
+     - 0.342
+     - 0.974
+     - 6.915
+     - 1.591
    * - ``scan_in``, ``scan_out`` bit 19, ``ring_clk``
-     - 0.230
-     - 0.116
-     - 2.190
-     - 0.810
+     - 0.224
+     - 0.109
+     - 2.418
+     - 0.847
 
 The views hold no driver at the inputs, so the chip's driver and wire count in
 the chip's own timing. ``rst_n`` and ``ring_rst_n`` go straight to their
-synchronizers. The views give their recovery (-1.539 ns and 0.393 ns at the
+synchronizers. The views give their recovery (-1.544 ns and 0.286 ns at the
 slow corner), and the wire from the chip's reset source is bounded to one
 period of the clock.
 
@@ -219,20 +219,20 @@ block's pins comes on top of both and is the chip's own budget.
      - Power
      - Drop on ``VDD``
      - Drop on ``VSS``
-   * - ``cfs_top`` (run 19)
-     - 97.7 mW, slices included
-     - 0.093%
-     - 0.068%
-   * - ``cfs_slice`` (run 19)
+   * - ``cfs_top`` (run 23)
+     - 97.5 mW, slices included
+     - 0.095%
+     - 0.079%
+   * - ``cfs_slice`` (run 23)
      - 18.7 mW each
-     - 0.133%
-     - 0.082%
+     - 0.132%
+     - 0.081%
 
 The top's sign-off counts each slice with the 18.7 mW of the slice's own
-sign-off, so the 97.7 mW is the whole block and the top's drop includes the
+sign-off, so the 97.5 mW is the whole block and the top's drop includes the
 slices' current. Its analysis still holds every strap at the supply over its
 whole length, and leaves out the drop along the straps themselves. The block
-draws 97.7 mW, or 81 mA at 1.20 V, about 1.3 mA per strap. At the kit's
+draws 97.5 mW, or 81 mA at 1.20 V, about 1.3 mA per strap. At the kit's
 0.0145 ohm per square a strap is 6.2 ohm end to end, so fed at both ends it
 adds about 1.0 mV (0.08%) at its middle, and fed at one end about 4 mV (0.3%).
 Feed every strap at both ends.
@@ -291,7 +291,7 @@ Test
 
 The block is full scan, with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``, all shifted at 20 MHz. The lengths are those of the
-netlists of run 19.
+netlists of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +416,9 @@ out (the check below does the same):
    set_timing_derate -early -cell_delay 1.0 [get_cells u_cfs_top]
    set_timing_derate -late -cell_delay 1.0 [get_cells u_cfs_top]
 
-An ungraded view is far off. At the fast corner the plain model asked 0.16 ns
+An ungraded view is far off. At the fast corner the plain model asked 0.15 ns
 less hold at ``vox_i`` than the routed top, and gave an earliest clock to
-output 0.39 ns later than the routed top's at ``scan_out``, so it would hide
+output 0.38 ns later than the routed top's at ``scan_out``, so it would hide
 hold misses in the chip.
 
 View check
@@ -438,15 +438,15 @@ against the same hand-off.
 The tolerance is 20 ps. That is under half of the 50 ps hold uncertainty on
 every path of the constraints, so the chip's own margins absorb an error of
 that size. The errors the check is there for are far larger: the view without
-the grade was off by up to 0.91 ns at the slow corner and 0.39 ns at the fast
+the grade was off by up to 0.90 ns at the slow corner and 0.38 ns at the fast
 one, and a view of another corner is off by more than 1 ns (compare the slow
 and fast columns under Port budgets). A sound view agrees within a few ps, at
 the outputs, where the view puts the load at its driver and the routed top at
-the end of the wire. On the views of run 19 the worst difference was 1.9 ps
-(clock to output of ``scan_out[8]`` at the typical corner, 1.8 ps at the slow
+the end of the wire. On the views of run 23 the worst difference was 2.3 ps
+(clock to output of ``scan_out[19]`` at the typical corner, 2.2 ps at the slow
 and fast corners). On the views of run 15 the check took 51 s. A copy of the
 slow view with the clock to output of ``rd_i[0]`` scaled by 1.02 failed it by
-79.3 ps.
+76.2 ps.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +459,7 @@ What the views leave out
   ``test_mode`` held low, so they have no arcs from those two pins and no scan
   shift timing at 20 MHz. Scan timing at the chip takes the shift SDC.
 * Removal at the resets. ``rst_n`` and ``ring_rst_n`` have recovery arcs only.
-  The routed top asks 1.031 ns of removal at ``rst_n`` at the fast corner,
+  The routed top asks 1.018 ns of removal at ``rst_n`` at the fast corner,
   which the synchronizer makes harmless, since a release one cycle late only
   delays it.
 * Clock checks at the pins. Minimum pulse width and minimum period are not in

@@ -215,3 +215,57 @@ clocks. Area is the standard-cell area, macros left out.
      - 0
      - 0
      - 286,178
+   * - :doc:`21-release` (run 21)
+     - slice
+     - whole build from an empty folder, release run, SIGNOFF PASS (as run 20)
+     - +0.075
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 395,106
+   * - :doc:`21-release` (run 21)
+     - top
+     - whole build from an empty folder, release run, SIGNOFF FAIL (12 shorts at the slices' clk pins)
+     - +0.132
+     - 0
+     - +0.011
+     - 0
+     - 12
+     - 286,534
+   * - :doc:`21-release` (run 22)
+     - slice
+     - whole build from an empty folder, release run, SIGNOFF PASS
+     - +0.013
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 395,191
+   * - :doc:`21-release` (run 22)
+     - top
+     - whole build from an empty folder, release run, SIGNOFF FAIL (4 shorts at the mirrored slices' clk pins)
+     - +0.121
+     - 0
+     - +0.035
+     - 0
+     - 4
+     - 285,755
+   * - :doc:`21-release` (run 23)
+     - slice
+     - whole build from an empty folder, release run, SIGNOFF PASS, release 1.1
+     - +0.013
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 395,191
+   * - :doc:`21-release` (run 23)
+     - top
+     - whole build from an empty folder, release run, SIGNOFF PASS, release 1.1
+     - +0.121
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 285,755

@@ -9,35 +9,21 @@ normalized volume out at two voxels per cycle. It also fetches the probe's
 switch maps for the multiplexer controller. The top level `cfs_top` holds four
 placed copies of the hardened partition `cfs_slice` and 18 SRAMs.
 
-![The routed top of run 20: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and the table macros in the centre band](runs/cfs_top.png)
+![The routed top of run 23: four slices (blue) in the corners with their bank macros (dark), mirrored so their ports face the top's logic (orange) and the table macros in the centre band](runs/cfs_top.png)
 
-**Status: not signed off.** The current release is release 1.0 (run 19, see
-Release below). Since then the route and ECO stages route the clock trunks
-first, on Metal4 and Metal5 alone, and hold them as fixed wiring while every
-other net is routed. Both levels were rebuilt that way from an empty build
-folder at commit 9a3ab7d (run 20, runs/20-trunks-first.rst), and the signoff
-command passes every check at both levels. Two of the project's own checks
-fail, and they are the rows in [signoff/pending](signoff/pending):
-
-- The clock trunk rule, which wants every trunk net wholly on Metal4 and
-  Metal5 at double width and spacing outside its pin stubs, now holds for all
-  293 trunk nets of the slice (was 180) and 152 of 156 in the top (was 99).
-  The four top nets into the slices' `clk` pins each have about 2 um of
-  Metal4 at the default width next to the pin, where the detailed router
-  narrows the wire at an instance pin.
-- The skew across both levels at the slow corner is 0.642 ns against 0.6 ns
-  (run 19: 0.542 ns). The top's tree, rebuilt on the slice's new views, put
-  one register on a leaf with 1,107 um of wire.
-
-Release 1.0 itself still misses only the trunk rule (slice 180 of 293, top 99
-of 156). The slice's setup margin grew from +0.0079 ns to +0.0751 ns in run 20.
+**Status: signed off, release 1.1.** Both levels were built from an empty
+build folder at commit a840a1d by `make release` (run 23,
+runs/21-release.rst). The signoff command's release bars pass at both levels,
+and so does every check of our own, the clock trunk rule included: every
+trunk net of both levels (293 in the slice, 155 in the top) lies wholly on
+Metal4 and Metal5 at double width and spacing outside its pin stubs. The
+pending list (signoff/pending) is empty.
 
 ## Targets and results
 
-All figures are from run 20 (runs/20-trunks-first.rst): the build of commit
-9a3ab7d from an empty folder, the signoff command's runs on it, our own checks,
-and the bench at the same commit. The view check is release 1.0's, since run
-20's views were not built.
+All figures are from run 23 (runs/21-release.rst): the build of commit a840a1d
+from an empty folder, the signoff command's release runs on it, our own checks,
+the bench at the same commit and the hand-off's view check.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -50,46 +36,47 @@ and the bench at the same commit. The view check is release 1.0's, since run
 | Slice cells | 16,000 planned | 16,617 at `CORR_STRIDE` = 3 |
 | Top cells | 12,000 planned | 10,953 |
 | Slice die area | at most 1,420,000 um2 | 1,403,747 um2 |
-| Top die area | at most 9,070,000 um2 | 8,973,330 um2 |
+| Top die area | at most 9,070,000 um2 | 8,973,333 um2 |
 | Top aspect ratio, channels | 1.3:1, at most 30 um | 1.3002:1, 29.76 um |
-| Slice setup slack, aged slow corner | 0 ns | +0.0751 ns |
-| Slice hold slack, every corner | 0 ns | +0.0324 ns (fast) |
-| Slice data transition, aged slow corner | 0.6 ns | 0.546 ns worst |
+| Slice setup slack, aged slow corner | 0 ns | +0.0132 ns |
+| Slice hold slack, every corner | 0 ns | +0.0435 ns (fast) |
+| Slice data transition, aged slow corner | 0.6 ns | 0.529 ns worst |
 | Slice register clock-pin slew, typical | 150 ps | 32 ps |
-| Slice clock-tree transition, every corner, both modes | 0.3 ns | 0.201 ns (slow) |
-| Top setup slack, aged slow corner | 0 ns | +0.101 ns |
-| Top hold slack, every corner | 0 ns | +0.081 ns (fast) |
-| Top register clock-pin slew, typical | 150 ps | 147 ps |
-| Top clock-tree transition, every corner, both modes | 0.3 ns | 0.208 ns (slow) |
-| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.530 ns; skew 0.642 ns slow (open), 0.422 ns typical, 0.316 ns fast |
-| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.075 ns, hold +0.032 ns |
-| Clock trunk nets on Metal4/Metal5 at double rule | every net | slice 293 of 293, top 152 of 156 (open) |
+| Slice clock-tree transition, every corner, both modes | 0.3 ns | 0.211 ns (slow) |
+| Top setup slack, aged slow corner | 0 ns | +0.121 ns |
+| Top hold slack, every corner | 0 ns | +0.035 ns (fast) |
+| Top register clock-pin slew, typical | 150 ps | 81 ps |
+| Top clock-tree transition, every corner, both modes | 0.3 ns | 0.252 ns (slow) |
+| Insertion and skew across both levels (flat) | within 5.1 ns, at most 0.6 ns | 3.348 ns; skew 0.457 ns slow, 0.317 ns typical, 0.245 ns fast |
+| Flat timing, both modes, slow, typical and fast | 0 ns | setup +0.013 ns, hold +0.044 ns |
+| Clock trunk nets on Metal4/Metal5 at double rule | every net | slice 293 of 293, top 155 of 155 |
 | Scan shift through every chain | every chain | slice 4 of 4, top 20 of 20 |
 | Slice power, static IR drop | 1.0% drop | 18.7 mW, 0.132% |
-| Top power, static IR drop | 1.0% drop | 97.6 mW, 0.086% |
+| Top power, static IR drop | 1.0% drop | 97.5 mW, 0.095% |
 | Gate-level simulation | every test, every seed | slice and top, every test from four start states |
 | DRC, LVS, antennas, both levels | clean | clean |
-| Top views against the routed top | within 20 ps | 1.9 ps worst, every corner (release 1.0) |
+| Top views against the routed top | within 20 ps | 2.3 ps worst, every corner |
 
 ## Release
 
-Release 1.0 is built from commit 82c8cdb (run 19), with its sign-off records
-at commit 2d6ff39. It is not signed off, because the trunk rule fails at both
-levels (slice 180 of 293 trunk nets, top 99 of 156). `signoff run --release`
-on run 19's build, at commit 2d6ff39:
+Release 1.1 is built from commit a840a1d (run 23). `make release` ran from a
+fresh clone with an empty build folder, from 03:00 to 04:04 on the default
+thread counts, and its release runs gave:
 
     SIGNOFF PASS cfs_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS cfs_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-`make release` ran the same release runs, our own checks (all pass but the
-trunk rule), every bench run from random initial values on 60 seeds (720 of
-720 pass), and `make handoff` with its view check (every corner within 20 ps,
-worst 1.9 ps). The hand-off views and doc/integration.rst are release 1.0's.
-The record of the run is runs/19-release.rst.
+The same run passed our own checks (clock slew, trunks, flat latency and
+timing in both modes at three corners, scan shift, the four-state reset check
+and the top's floorplan), every bench run from random initial values on 60
+seeds (720 of 720), and `make handoff` with its view check (every corner
+within 20 ps, worst 2.3 ps). The hand-off views and the figures of
+doc/integration.rst are release 1.1's.
 
-Run 20 (commit 9a3ab7d) is not a release: it closes the trunk rule in the
-slice but not in the top, and the skew across both levels fails at the slow
-corner (see Status).
+Release 1.0 (run 19, commit 82c8cdb) missed the trunk rule at both levels
+(slice 180 of 293 trunk nets, top 99 of 156). Runs 20 to 22 closed it and
+the skew across both levels that run 20 had lost; their records are
+runs/20-trunks-first.rst and runs/21-release.rst.
 
 ## RTL freeze
 
@@ -120,8 +107,8 @@ levels, the slice flow through placement with its flow and floorplan checks,
 `signoff run --early` on the placed slice and on the top's netlist, the top's
 floorplan check on the placed slice's views, and every bench run from random
 initial values on five seeds. It
-took 10 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
-6b2b59f).
+took CI_MINUTES minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
+a840a1d).
 
 | Target | What it builds |
 |---|---|
