@@ -120,7 +120,10 @@ initial values, and ``make handoff`` with its view check.
 Run 21's slice came out exactly as run 20's (setup +0.075111 ns), since
 ``restore_tapers`` finds nothing to do in the slice. The wider pin changed the
 slice's routing in run 22, and its setup margin at slow fell to +0.0132 ns
-(hold +0.0435 ns); the cause was not traced. Runs 22 and 23 gave the same
+(hold +0.0435 ns). The worst path is run 20's, the correlator's carry chain
+from ``u_correlator.product_phase[1]`` to
+``u_correlator.g_sum[1].lower_value[23]``, with the same cells and slightly
+higher wire loads at most of its stages. Runs 22 and 23 gave the same
 slice and the same top tree, and differ only in the four segments at the
 mirrored slices' pins.
 
@@ -191,6 +194,6 @@ Not checked
 The router's own checker, run in a scratch session on the final top, did not
 show the shorts that the signoff command's routing check found in runs 21 and
 22, so each change to the trunk ends was judged by a whole build and that
-check. The slice's lower setup margin in runs 22 and 23 was not traced to a
-path change.
+check. The slice's lower setup margin in runs 22 and 23 was compared with run
+20 on the worst path's report only, not on its routing.
 

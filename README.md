@@ -107,7 +107,7 @@ levels, the slice flow through placement with its flow and floorplan checks,
 `signoff run --early` on the placed slice and on the top's netlist, the top's
 floorplan check on the placed slice's views, and every bench run from random
 initial values on five seeds. It
-took CI_MINUTES minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
+took 9 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
 a840a1d).
 
 | Target | What it builds |
