@@ -49,7 +49,7 @@ yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $liberty; write
 # Simulation
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -DFUNCTIONAL \
   -DDESIGN="$level" -DCHAINS="$chains" "${defines[@]}" --top-module scan_shift -Mdir "$work/obj" -o scan_shift \
-  scripts/scan_shift.sv "$work/cells.v" "$work/netlist.v" "${partition[@]}" \
+  scripts/scan_shift.sv tests/cells/sg13g2_slgcp_1.sv "$work/cells.v" "$work/netlist.v" "${partition[@]}" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" >"$work/build.log" 2>&1 \

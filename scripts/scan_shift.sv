@@ -115,23 +115,3 @@ module scan_shift;
   end
 
 endmodule
-
-// Clock gate cell, which the models made from Liberty leave out: a latch open while the clock is low
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = GATE | SCE;
-    end
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule

@@ -39,7 +39,7 @@ mapfile -t sources < <(sed -n 's/^file //p' <<<"$config")
 mapfile -t runs < <(sed -n 's/^run //p' <<<"$config")
 models=("$kit/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
         "$kit/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$kit/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-        "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$repo/tests/random_start/cells.sv")
+        "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$repo/tests/cells/sg13g2_slgcp_1.sv")
 
 rm -rf "$work"
 mkdir -p "$work/obj" "$work/runs"

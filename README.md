@@ -151,7 +151,7 @@ hold and clock-to-output at each corner within 20 ps. The integration notes
 | `rtl/` | SystemVerilog, one module per file; `cfs_pkg.sv` holds the sizes and `CORR_STRIDE` |
 | `model/` | the bit-exact reference model, as a SystemVerilog package |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the model's self-test and the four-state reset check |
+| `tests/` | the model's self-test, the four-state reset check, the bench runs from random initial values and the clock gate cell's model for simulations on the kit's cells |
 | `constraints/` | SDC by level and mode, the aging grade and the transition limits |
 | `flow/` | synthesis settings and the OpenROAD stages of each level |
 | `scripts/` | the project's own checks |
