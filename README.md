@@ -71,7 +71,10 @@ timing in both modes at three corners, scan shift, the four-state reset check
 and the top's floorplan), every bench run from random initial values on 60
 seeds (720 of 720), and `make handoff` with its view check (every corner
 within 20 ps, worst 2.3 ps). The hand-off views and the figures of
-doc/integration.rst are release 1.1's.
+doc/integration.rst are release 1.1's. Commits after a840a1d change the
+records and documents, and give the scan shift check and the random-start runs
+one shared model of the kit's clock gate cell (commit f1786f3), with which both
+passed again on run 23's databases (4 and 20 chains, 720 of 720 runs).
 
 Release 1.0 (run 19, commit 82c8cdb) missed the trunk rule at both levels
 (slice 180 of 293 trunk nets, top 99 of 156). Runs 20 to 22 closed it and
@@ -108,7 +111,7 @@ levels, the slice flow through placement with its flow and floorplan checks,
 floorplan check on the placed slice's views, and every bench run from random
 initial values on five seeds. It
 took 9 minutes from a fresh clone with an empty HOME on this machine (`.ci/run` at commit
-a840a1d).
+f1786f3).
 
 | Target | What it builds |
 |---|---|
